@@ -1,0 +1,219 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it. Each
+finding below was shown with a concrete failing case. The table keeps the case, its
+severity, the fix in the specification and the test or run that covers it. Bench runs
+are named as in ``design.json`` (``test=NAME``). A second round worked five further
+cases through the plan (S1 to S5 below).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A record valid held by the strobe copy stays high two cycles, so S1s are written
+       twice; ``eb_valid`` held by ready_q repeats one record into the skid buffer.
+     - serious
+     - Every valid, write or pop leaving a held group is a one-cycle pulse loaded with
+       (own enable AND event); ``eb_valid`` is loaded with (ready_q AND record waiting).
+     - ``backpressure``: port rule assertion, scoreboard of ring writes, queue writes and
+       records; ``workload`` with five strobes in seven cycles
+   * - R2
+     - A held read address keeps ``MEN`` high, so a row is read twice and another never;
+       a held pop pops once per held cycle.
+     - serious
+     - ``MEN`` = request AND the enable of the capturing stage; requests are held until
+       the port takes them.
+     - ``backpressure``: holds at random rows and at the dequeue
+   * - R3
+     - An S1 at 0x000100 and an S2 2^24 + 5,000 samples later alias to a drift of 5,000.
+     - serious
+     - Fill count drops at every toggle of timestamp bit 23; ``drift_max`` below 2^23;
+       queued S2s age the same way and give stale records; writable timestamp.
+     - ``wrap``: pairs across the wrap and stale S2s after a timestamp write. The literal
+       2^24-sample case is listed in ``doc/verification.rst``.
+   * - R4
+     - Stalling the whole search for each ring write gives 1,028 port cycles.
+     - serious
+     - Only the written bank's lane waits; each bank gets 256 port cycles and the lane
+       skips exactly the replaced rows.
+     - ``workload`` and ``ring``: S1s written during searches, ``search_cycles`` 256,
+       the ``goals`` check
+   * - R5
+     - A quiet baseline (narrow = wide = 0) is S1-like in every sample.
+     - serious
+     - S1-like also needs ``narrow > s1_threshold``.
+     - ``baseline``: 10,000 samples at pedestal, then one S1 and an S2
+   * - R6
+     - The west column at 180 um is 81% full with the APB and register units.
+     - serious
+     - West column about 250 um, east about 115 um, ``u_apb`` and ``u_regs`` at the north
+       end of the east column.
+     - placed cell area per region in the floorplan check
+   * - R7
+     - At ``M`` = 1 port B reads the word port A writes in the same cycle.
+     - serious
+     - At ``M`` = 1 the delay line is not read; the outgoing sample comes from a register.
+     - ``filter``: wide widths 1, 2, 255 and 256; assertion in ``ftrg_sram_delay``
+   * - R8
+     - An asynchronous clear from the other domain's reset leaves mixed bits in a
+       register, or moves an output between edges.
+     - serious
+     - No flop is cleared by the other domain's reset; each side sees the other's reset
+       as a synchronized level; held data has no reset.
+     - ``reset_sweep``: each reset in each cycle of a bridge transfer
+   * - R9
+     - After a wrap, read order picks an old S1 on equal areas.
+     - minor
+     - Ties go to the younger entry by age.
+     - ``saturation``
+   * - R10
+     - One lane with a 1,024-cycle search passes the product goal.
+     - minor
+     - Goals on ``search_lanes`` and ``search_cycles`` in the locked limits.
+     - ``goals`` check on ``workload``
+   * - R11
+     - The planned size is locked at twice the estimate.
+     - minor
+     - No change: the locked value is a ceiling; the placed count is recorded.
+     - README size row
+   * - R12
+     - A register write or a restart request in a cycle without a strobe is lost.
+     - serious
+     - Configuration registers are never gated; the restart request stays set until the
+       next strobe performs it.
+     - ``filter`` and ``apb``: writes in cycles without a strobe
+   * - R13
+     - Strobe-held registers keep power-up values and push them into the sums.
+     - serious
+     - Every register that can reach an output, a running sum or an SRAM write is
+       cleared by the core reset.
+     - gate-level runs from random starts; the four-state reset simulation
+   * - R14
+     - A large S1 leaves a phantom S2 region behind it.
+     - serious
+     - S2 regions below ``s2_area_min`` are not queued.
+     - ``baseline``: a large S1 alone gives no record
+   * - R15
+     - Two full descriptors and an 11-bit multiplicity need 130 bits.
+     - minor
+     - The record carries the S2, the selected S1's drift and area, an 11-bit
+       multiplicity and 11 flags.
+     - ``ring``: 1,024 matching S1s
+   * - R16
+     - A negative region sum is stored as a large area.
+     - minor
+     - Saturating signed accumulator, clamped to 0 to 2^24 - 1 with flags.
+     - ``saturation``: negative regions
+   * - R17
+     - Masking the raw sample adds minus the pedestal for each masked stream.
+     - minor
+     - The mask zeroes the 17-bit difference.
+     - ``workload``: masked streams with non-zero pedestals
+   * - R18
+     - A full queue can overwrite its head when a write and a dequeue meet.
+     - minor
+     - A slot is freed only when its read has taken the port; a drop does not use the
+       port.
+     - ``overflow``
+   * - R19
+     - Multi-register limits change one at a time; the core runs unconfigured.
+     - minor
+     - Shadow registers with ``APPLY``; ``run_enable`` resets to 0.
+     - ``apb``: changes during traffic
+   * - R20
+     - Scan shifting pulses synchronized resets and the bridge toggles.
+     - minor
+     - Every reset synchronizer output and cross-domain level is behind a
+       ``test_mode`` multiplexer.
+     - scan shift simulation
+   * - R21
+     - The limits accept a workload at 10 MS/s.
+     - serious
+     - The workload strobes five cycles in seven and prints ``sample_rate_msps``.
+     - ``goals`` check on ``workload``
+   * - R22
+     - The placed count picks two lanes for reasons that are not function.
+     - minor
+     - ``LANES`` is set from the first synthesis's logic cells.
+     - README size row
+   * - R23
+     - One delay cell does not meet the SRAM input hold at realistic slews.
+     - minor
+     - About two delay cells per ``DIN`` and ``ADDR`` bit are budgeted.
+     - hold at the slow and fast corners after the tree
+   * - R24
+     - Floorplan figures incomplete (peak count, channel heights, north pins).
+     - minor
+     - Both peak instances counted; C1 370 um, C2 and C3 186 um; north pins over the
+       side columns.
+     - placed area per region
+   * - R25
+     - No locked utilization goal.
+     - minor
+     - No change: the project's own script measures utilization against the routed core.
+     - floorplan check
+   * - R26
+     - A ready_q copy registered in ``u_search`` is 1.2 mm from the ``eb_ready`` pin.
+     - minor
+     - Every ready_q copy is registered in ``u_out`` beside the pin.
+     - placed timing of the ``eb_ready`` paths
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A pop or read request that is a one-cycle pulse is lost when ready_q falls in the
+       cycle it is issued, so the search hangs or reads an old word; a write blocked by
+       ready_q loses an S1 or S2.
+     - serious
+     - Read and pop requests are held until the port takes them; ring and queue writes
+       never wait for ready_q and keep ``REN`` low, so ``DOUT`` keeps its word (the kit
+       model updates ``DOUT`` only on a read).
+     - ``backpressure``: ready falling at random rows and at the dequeue
+   * - S2
+     - An asynchronous core reset clears ``eb_record`` while ``eb_valid`` is still high, so
+       the builder takes a zero record.
+     - serious
+     - Reset assertion is registered on ``clk``: the second synchronizer stage clears
+       the output registers by a synchronous load, one edge before the third stage
+       clears the rest.
+     - ``core_reset`` and ``reset_sweep``
+   * - S3
+     - A reset of one domain alone clears its toggle, and the other side takes the
+       change for a new request or acknowledge.
+     - serious
+     - Toggle synchronizers are one flop longer than the reset-level synchronizers; the
+       core copies request to acknowledge while it sees the APB reset; the APB side ends
+       accesses with ``pslverr`` while it sees the core reset.
+     - ``reset_sweep`` and ``apb_reset``
+   * - S4
+     - A timestamp write leaves old S1s valid, so they pair with unrelated S2s.
+     - serious
+     - A timestamp write empties the ring, discards open regions and makes queued S2s and
+       a running search stale.
+     - ``wrap``
+   * - S5
+     - A long builder stall in mid-search lets S1s 2^23 samples newer than the S2 match.
+     - serious
+     - The active S2's age is checked in every cycle by a unit that ready_q does not
+       hold; an age of 2^23 samples makes the record stale.
+     - not run: it needs a stall of 2^23 samples; listed in ``doc/verification.rst``
