@@ -1,0 +1,122 @@
+// S1 ring control
+
+module ftrg_ring #(
+  parameter int LANES = 4
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            s1_valid,
+  input  logic [63:0]     s1_record,
+  input  logic            age_tick,
+  input  logic            timestamp_write,
+  input  logic [3:0]      read_request,
+  input  logic [3:0]      read_strobe,
+  input  logic [3:0][7:0] read_row,
+  output logic [3:0]      bank_enable,
+  output logic [3:0]      bank_write,
+  output logic [3:0][7:0] bank_address,
+  output logic [63:0]     bank_write_data,
+  output logic            phase,
+  output logic [9:0]      write_pointer,
+  output logic [10:0]     fill_count
+);
+
+  logic        pending;
+  logic [63:0] pending_record;
+  logic        write_go;
+  logic        overrun;
+  logic [10:0] written_since_tick;
+  logic [10:0] fill_next;
+  logic [10:0] since_next;
+
+  // Schedule the write
+  if (LANES == 2) begin : alternate
+    // Each lane reads its two banks in alternate cycles. A write waits while
+    // the lane asks for its bank, which is never more than one cycle.
+    assign write_go = pending && !read_request[write_pointer[1:0]];
+
+    // Alternate the bank turns
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase <= 1'b0;
+      end else begin
+        phase <= ~phase;
+      end
+    end
+
+    // Check that a read and a write never meet on one bank. The case
+    // comparison lets unknown values pass before the reset has settled.
+    logic collision;
+
+    assign collision = |(read_strobe & bank_write);
+
+    always @(posedge clk) begin
+      assert (collision !== 1'b1)
+        else $error("ring write and lane read on one bank");
+    end
+  end else begin : direct
+    // The write takes the bank at once and its lane waits
+    assign write_go = pending;
+    assign phase = 1'b0;
+  end
+
+  // Hold one S1 until its bank is free. A timestamp write empties the ring,
+  // so an S1 of the old numbering is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_record <= '0;
+    end else if (timestamp_write) begin
+      pending <= 1'b0;
+    end else if (s1_valid) begin
+      pending <= 1'b1;
+      pending_record <= s1_record;
+    end else if (write_go) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // Check that the buffer never overflows
+  assign overrun = s1_valid && pending && !write_go;
+
+  always @(posedge clk) begin
+    assert (overrun !== 1'b1)
+      else $error("ring write buffer overrun");
+  end
+
+  // Drive the bank ports
+  for (genvar bank = 0; bank < 4; bank++) begin : port
+    assign bank_write[bank] = write_go && write_pointer[1:0] == 2'(bank);
+    assign bank_enable[bank] = bank_write[bank] || read_strobe[bank];
+    assign bank_address[bank] = bank_write[bank] ? write_pointer[9:2] : read_row[bank];
+  end
+
+  assign bank_write_data = pending_record;
+
+  // Count writes and age the entries
+  assign fill_next = (fill_count[10] || !write_go) ? fill_count : fill_count + 11'd1;
+  assign since_next = (written_since_tick[10] || !write_go) ? written_since_tick : written_since_tick + 11'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      fill_count <= '0;
+      written_since_tick <= '0;
+    end else begin
+      if (write_go) begin
+        write_pointer <= write_pointer + 10'd1;
+      end
+      if (timestamp_write) begin
+        fill_count <= '0;
+        written_since_tick <= '0;
+      end else if (age_tick) begin
+        fill_count <= since_next;
+        written_since_tick <= '0;
+      end else begin
+        fill_count <= fill_next;
+        written_since_tick <= since_next;
+      end
+    end
+  end
+
+endmodule

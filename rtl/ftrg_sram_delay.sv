@@ -1,0 +1,58 @@
+// Wide delay line memory
+
+module ftrg_sram_delay (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  // Write on port A, read on port B
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (write_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (read_enable),
+    .B_WEN       (1'b0),
+    .B_REN       (read_enable),
+    .B_ADDR      (read_address),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_data),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+  // Check that the ports never meet on one word. Unknown values before the
+  // reset has acted do not count as a collision.
+  always @(posedge clk) begin
+    assert (write_enable !== 1'b1 || read_enable !== 1'b1 || write_address !== read_address)
+      else $error("delay line read and write address %0d in one cycle", write_address);
+  end
+
+endmodule
