@@ -35,7 +35,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=apb +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=apb_reset +seed=4",
+      "+test=reset_sweep +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=overflow +seed=7",
+      "+test=ring +seed=8",
+      "+test=filter +seed=9",
+      "+test=saturation +seed=10",
+      "+test=wrap +seed=11",
+      "+test=baseline +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ftrg_model.py",
