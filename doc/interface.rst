@@ -102,8 +102,8 @@ has at least one wait state; an access to a core register takes about three ``pc
 cycles more, through the bridge. ``prdata`` is zero except in the cycle that completes
 a read without error. Unmapped addresses read zero and ignore writes.
 
-While the APB side sees the core in reset, an access completes in its first cycle
-with ``pslverr`` high, no effect and ``prdata`` zero. During ``presetn`` the outputs are
+While the APB side sees the core in reset, an access completes after its one wait
+state with ``pslverr`` high, no effect and ``prdata`` zero. During ``presetn`` the outputs are
 low, and an access phase that is still held when the reset ends is answered as a new
 access.
 
@@ -178,7 +178,8 @@ width, threshold, ratio or mask write while the  takes effect at the next strobe
 filters run                                      write restarts both filters at the next strobe
 timestamp write during a search                  the running search and every queued S2 give stale
                                                  records
-APB access during the core reset                 completes at once with ``pslverr``, no effect
+APB access during the core reset                 completes after one wait state with ``pslverr``,
+                                                 no effect
 APB access in the first cycles after the core    either completes with ``pslverr`` and no effect, or
 reset (until the APB side sees the release,      is performed; never half
 at most three ``pclk`` cycles)

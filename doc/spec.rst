@@ -165,8 +165,11 @@ Timestamp and ageing
 The ring and the queue age their entries at every toggle of timestamp bit 23, as
 seen by the peak finders. At a toggle the fill count of the ring drops to the number
 of S1s written since the previous toggle, so no valid entry is more than 2^24
-samples old and none can alias into a drift window. ``drift_max`` is 23 bits wide,
-so it is below 2^23.
+samples old and none can alias into a drift window. The fill count only drops at a
+toggle, so it becomes the smaller of its value and that number. An S1 written, or an
+S2 queued, in the cycle of a toggle counts as written before it. The core reset and
+a timestamp write restart the count of S1s since the toggle. ``drift_max`` is 23 bits
+wide, so it is below 2^23.
 
 An S2 is stale when its search result could be wrong because of its age:
 
@@ -175,8 +178,10 @@ An S2 is stale when its search result could be wrong because of its age:
   of its search, where ``ts_now`` is the timestamp at the peak finders, or
 * the timestamp was written after it was queued and before its search ended.
 
-A stale S2 still gives its record, with the ``stale`` flag set, multiplicity zero and
-the selected-S1 fields zero. The age check runs in every cycle in a unit that the
+An S2 queued before one toggle and searched after it is not stale by the first rule
+alone. A stale S2 still gives its record, with the ``stale`` flag set, multiplicity
+zero and the selected-S1 fields zero. Its ``ring_full``, ``overflow`` and
+``pileup_veto`` flags are set as for any other record. The age check runs in every cycle in a unit that the
 ready_q copies do not hold, so a long builder stall in mid-search cannot pair an S2
 with S1s that came 2^23 samples or more after it.
 
@@ -210,7 +215,10 @@ waits. Each lane stops after its bank has had 256 port cycles since the start of
 search. The ``k``-th write to a bank during a search replaces that bank's ``k``-th
 oldest row, which its lane would have read last, so the lane skips exactly the rows
 that were replaced. Those rows now hold S1s newer than the S2, which fail every drift
-window. A full search takes 256 cycles.
+window. A full search takes 256 cycles. Port cycles are counted only while the search
+is not held. A write during a hold therefore replaces a row that the lane still reads,
+and that row too holds an S1 newer than the S2. The S1s lost to a search are thus
+exactly the oldest entries replaced before their lane reached them.
 
 With two lanes, each lane reads its two banks in alternate cycles, and a search takes
 512 cycles. A ring write waits in a one-word buffer for its bank's idle alternate
@@ -248,13 +256,14 @@ At the end of a search ``u_reduce`` adds the lanes' counts to the multiplicity (
 bits) and picks the best of the lanes' best S1s by the same rule. It then sets:
 
 * ``mult_veto`` when the multiplicity is above ``mult_max``,
-* ``pileup_veto`` when ``pileup_window`` is not zero, an earlier S2 has been dequeued
-  since the core reset or the last timestamp write, and
+* ``pileup_veto`` when ``pileup_window`` is not zero, an earlier S2 (stale or not) has
+  been dequeued since the core reset or the last timestamp write, and
   ``(ts_S2 - ts_previous) mod 2^24 < pileup_window``,
 * ``accept`` when the multiplicity is not zero and neither veto nor ``stale`` is set.
 
-Every dequeued S2 gives exactly one record, also when no S1 matches, and records leave
-in dequeue order. The record layout is in ``doc/interface.rst``. Fields of a record
+The veto is decided at the end of the search, so a timestamp write during a search
+also clears the previous S2 for that search's own record. Every dequeued S2 gives
+exactly one record, also when no S1 matches, and records leave in dequeue order. The record layout is in ``doc/interface.rst``. Fields of a record
 with no matching S1 are zero.
 
 S2 queue
