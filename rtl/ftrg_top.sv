@@ -1,7 +1,7 @@
 // Filefish-TRG trigger core
 
 module ftrg_top #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
