@@ -1,0 +1,103 @@
+# Filefish-TRG build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+LANES ?=
+PYTHON ?= python3
+OPENROAD ?= openroad -no_init -exit
+YOSYS ?= yosys
+
+# Design fields, read when a recipe needs them
+design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or ""; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
+TOP = $(call design_field,top)
+RTL_FILES = $(call design_field,files)
+RTL_INCLUDES = $(call design_field,inc)
+
+# ---------------------------------------------------------------------------------------------------
+# Physical flow through placement
+# ---------------------------------------------------------------------------------------------------
+
+RUN_STAGE = FTRG_OUT=$(FLOW_DIR) FTRG_TOP="$(TOP)" FTRG_RTL="$(RTL_FILES)" FTRG_INC="$(RTL_INCLUDES)" \
+  FTRG_LANES="$(LANES)" TMPDIR=/tmp flow/run_stage.sh
+SESSION = flow/settings.tcl flow/common.tcl
+
+.PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
+  check-floorplan check-floorplan-placed ci-place count clean-flow
+
+flow-inputs:
+	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
+	@test -n "$(strip $(RTL_FILES))" || { echo "$(DESIGN_JSON) lists no files"; exit 1; }
+
+synth: flow-inputs
+	@$(RUN_STAGE) synth $(FLOW_DIR)/1_synth.v $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script \
+	  flow/settings.tcl flow/ftrg_func.sdc -- $(YOSYS) -c flow/synth.tcl
+	@cat $(FLOW_DIR)/1_synth_count.txt
+
+floorplan: synth
+	@$(RUN_STAGE) floorplan $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(SESSION) \
+	  flow/ftrg_func.sdc -- $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(RUN_STAGE) pdn $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SESSION) \
+	  -- $(OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	@$(RUN_STAGE) scan $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/3_pdn.odb flow/scan.tcl flow/chains.tcl $(SESSION) \
+	  flow/ftrg_func.sdc -- $(OPENROAD) flow/scan.tcl
+
+global_place: scan
+	@$(RUN_STAGE) global_place $(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/4_scan.odb flow/global_place.tcl \
+	  flow/chains.tcl $(SESSION) flow/ftrg_func.sdc -- $(OPENROAD) flow/global_place.tcl
+
+repair: global_place
+	@$(RUN_STAGE) repair $(FLOW_DIR)/6_repair.odb $(FLOW_DIR)/5_global_place.odb flow/repair.tcl $(SESSION) \
+	  flow/ftrg_func.sdc -- $(OPENROAD) flow/repair.tcl
+
+repair_shift: repair
+	@$(RUN_STAGE) repair_shift $(FLOW_DIR)/6_repair_shift.odb $(FLOW_DIR)/6_repair.odb flow/repair_shift.tcl \
+	  $(SESSION) flow/ftrg_shift.sdc -- $(OPENROAD) flow/repair_shift.tcl
+
+detail_place: repair_shift
+	@$(RUN_STAGE) detail_place $(FLOW_DIR)/7_detail_place.odb $(FLOW_DIR)/6_repair_shift.odb \
+	  flow/detail_place.tcl $(SESSION) flow/ftrg_func.sdc -- $(OPENROAD) flow/detail_place.tcl
+
+place: detail_place check-floorplan-placed
+
+# Hold a placed database to the floorplan and scan targets
+CHECK_DB ?= $(FLOW_DIR)/5_global_place.odb
+check-floorplan:
+	@mkdir -p $(FLOW_DIR)/logs
+	@FTRG_OUT=$(FLOW_DIR) FTRG_CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl \
+	  > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|note|checking|density|floorplan check|     )' $(FLOW_DIR)/logs/check_floorplan.log; \
+	  test $$status -eq 0 || echo "check_floorplan.tcl exited with $$status, see $(FLOW_DIR)/logs/check_floorplan.log"; \
+	  exit $$status
+
+check-floorplan-placed:
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/7_detail_place.odb
+
+# Continuous integration: the flow through global placement and its floorplan check
+ci-place: global_place
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/5_global_place.odb
+
+# Logic cells of the first synthesis at both lane counts
+count: flow-inputs
+	@for lanes in 4 2; do \
+	  $(MAKE) --no-print-directory synth LANES=$$lanes FLOW_DIR=build/flow_count/lanes$$lanes > /dev/null || exit 1; \
+	done
+	@printf '%-6s %12s %10s %8s %6s\n' lanes logic_cells registers buffers ties
+	@for lanes in 4 2; do \
+	  awk -v lanes=$$lanes '{value[$$1] = $$2} END {printf "%-6s %12s %10s %8s %6s\n", lanes, \
+	    value["logic_cells"], value["registers"], value["buffers"], value["ties"]}' \
+	    build/flow_count/lanes$$lanes/1_synth_count.txt; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_DIR) build/flow_count
+
+# ---------------------------------------------------------------------------------------------------
+# Other targets
+# ---------------------------------------------------------------------------------------------------

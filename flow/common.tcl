@@ -1,0 +1,227 @@
+# Session steps of every stage
+source flow/settings.tcl
+
+set flow_dir $::env(FTRG_OUT)
+
+proc open_kit {} {
+  global corners corner_libs thread_count
+  set_thread_count $thread_count
+
+  # Load both corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Instance name without the escapes that the netlist reader keeps before brackets
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc read_stage {name} {
+  global flow_dir dont_use_cells
+  read_db $flow_dir/$name.odb
+  set_dont_use $dont_use_cells
+}
+
+proc write_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  puts "wrote $flow_dir/$name.odb"
+}
+
+# Read an SDC and fail on any name that matches nothing. OpenSTA only warns there, through
+# sta::sta_warn, so the warning is turned into an error while the file is read.
+proc read_constraints {sdc} {
+  global platform_dir
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    if {[string match "*not found*" $message] || [string match "*matches nothing*" $message]} {
+      error "constraint matches nothing: $message"
+    }
+    ::sta::sta_warn_plain $id $message
+  }
+  set failed [catch {read_sdc $sdc} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  source $platform_dir/setRC.tcl
+}
+
+# Fail on any unconstrained endpoint, unclocked register, loop or clock problem
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set report [string trim [sta::redirect_string_end]]
+  if {$report ne ""} {
+    puts $report
+    error "check_setup found problems"
+  }
+  puts "check_setup clean"
+}
+
+# Tie every supply pin to the block supplies
+# VDDARRAY! of the SRAMs joins VDD, since the block has a single supply.
+proc connect_supplies {} {
+  add_global_connection -net VDD -power -pin_pattern {^VDD$}
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -ground -pin_pattern {^VSS$}
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# Every supply pin of every instance must sit on its own net kind
+proc check_supplies {} {
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr missing
+        if {$missing <= 20} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$missing} {
+    error "$missing supply pins not connected"
+  }
+  puts "every supply pin connected"
+}
+
+# Macros must lie inside the core, on the manufacturing grid, apart by at least two halos
+proc check_macros {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$tech getManufacturingGrid]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set errors 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced] || [$inst getPlacementStatus] ne "FIRM"} {
+      puts "macro $name is not placed and fixed"
+      incr errors
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      puts "macro $name is off the manufacturing grid"
+      incr errors
+    }
+    if {[$box xMin] < [$core xMin] + $halo || [$box yMin] < [$core yMin] + $halo
+        || [$box xMax] > [$core xMax] - $halo || [$box yMax] > [$core yMax] - $halo} {
+      puts "macro $name and its halo do not fit inside the core"
+      incr errors
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set far [$other getBBox]
+      if {[$box xMin] < [$far xMax] + 2 * $halo && [$far xMin] < [$box xMax] + 2 * $halo
+          && [$box yMin] < [$far yMax] + 2 * $halo && [$far yMin] < [$box yMax] + 2 * $halo} {
+        puts "macro $name overlaps the halo of [$other getName]"
+        incr errors
+      }
+    }
+  }
+  if {$errors} {
+    error "$errors illegal macro placements"
+  }
+  puts "[llength $macros] macros legal"
+}
+
+# Add cells that repair or tie insertion left inside a region, or on a macro, its halo or the core edge,
+# to the group of the nearest region. The detailed placer keeps every region for its own group, and
+# south of the first channel the regions hold every row, so such a cell would find no row otherwise.
+proc join_regions {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set reach [ord::microns_to_dbu 1000.0]
+  set core [$block getCoreArea]
+  set regions {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set stranded [expr {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]}]
+    foreach area $blocked {
+      lassign $area left bottom right top
+      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        set stranded 1
+      }
+    }
+    set nearest ""
+    set best [expr {$stranded ? $reach : 0}]
+    foreach entry $regions {
+      lassign $entry group left bottom right top
+      set distance [expr {max($left - $x, 0, $x - $right, $bottom - $y, $y - $top)}]
+      if {$distance <= $best} {
+        set best $distance
+        set nearest $entry
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+
+    # Move the cell into its region, so that the detailed placer finds rows within its reach
+    lassign $nearest group left bottom right top
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {min(max([$box xMin], $left), $right - $width)}]
+    set y [expr {min(max([$box yMin], $bottom), $top - $height)}]
+    $inst setLocation $x $y
+    $group addInst $inst
+    incr joined
+  }
+  puts "$joined cells joined a region"
+}
+
+proc report_timing_summary {title} {
+  global corners
+  puts "timing $title"
+  foreach corner $corners {
+    puts [format "  %-5s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}

@@ -1,0 +1,124 @@
+# Flow settings
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set delay_line_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set queue_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $delay_line_master $queue_master $bank_master]
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+}
+
+# Corners
+set corners {slow fast}
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_suffix(slow) slow_1p08V_125C
+set macro_suffix(fast) fast_1p32V_m55C
+foreach corner $corners {
+  set corner_libs($corner) [list $cell_lib($corner)]
+  foreach master $macro_masters {
+    lappend corner_libs($corner) $sram_dir/lib/${master}_$macro_suffix($corner).lib
+  }
+}
+set thread_count 8
+
+# Synthesis
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high_cell {sg13g2_tiehi L_HI}
+set tie_low_cell {sg13g2_tielo L_LO}
+set abc_driver_cell sg13g2_buf_4
+set abc_load_pf 0.006
+
+# Outline
+# The planned cell area is the standard cell area expected on the routed design. It alone sizes the
+# core, so it is the figure to change when the outline is fixed at the target utilization.
+set planned_cell_area 690000.0
+set target_utilization 0.53
+set aspect_ratio 1.6
+set site CoreSite
+
+# Core margins
+# The margins are whole sites across and whole rows up, so that cells and pins sit on the tracks.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+
+# Macro column from north to south, with the edge that each macro's pins face
+set macro_halo 20.0
+set west_column_width 250.0
+set macro_stack {
+  {macro delay_line south}
+  {channel c1}
+  {macro queue north}
+  {macro bank0 south}
+  {channel c2}
+  {macro bank1 north}
+  {macro bank2 south}
+  {channel c3}
+  {macro bank3 north}
+}
+set macro_instance(delay_line) u_filter.u_wide_delay.u_macro
+set macro_instance(queue) u_s2_queue.u_ram.u_macro
+foreach bank {0 1 2 3} {
+  set macro_instance(bank$bank) "u_bank\[$bank\].u_sram.u_macro"
+}
+
+# Channel heights needed at 60% density
+set channel_need {c1 370.0 c2 186.0 c3 186.0}
+
+# Pins by edge
+set west_pins {smp_data smp_strobe}
+set east_pins {eb_record eb_valid eb_ready}
+set north_west_pins {scan_in scan_out scan_en test_mode rst_n clk}
+set north_east_pins {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr}
+set side_pin_layer Metal3
+set north_pin_layers {Metal2 Metal4}
+
+# Unit regions
+set region_units(west) {u_input u_sum}
+set region_units(east_south) {u_reduce u_out}
+
+# Power grid
+# The SRAM straps repeat every 12 um, so that each VDD!, VDDARRAY! and VSS! section of the 64x64 queue,
+# the shortest at 18.9 um, is crossed by its own net.
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 1.6
+set macro_strap_pitch 12.0
+
+# Scan
+set scan_master sg13g2_sdfrbpq_1
+set core_clock clk
+set apb_clock pclk
+set clock_ports [list $core_clock $apb_clock]
+set asynchronous_ports {rst_n presetn}
+set core_chains 7
+set apb_chain 7
+set scan_band_height 15.12
+
+# Placement
+set place_density 0.60
+
+# Repair
+set placed_dont_use {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_dfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_dfrbp_1}
+set port_buffer_cell sg13g2_buf_4
+set repair_max_slew 0.5
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Floorplan and scan checks
+set utilization_limits {0.52 0.54}
+set region_share 0.90
+set chain_spread 8
