@@ -58,6 +58,11 @@ These rules are asserted in every run:
 * Every APB access ends within 64 ``clk`` cycles, and the run ends before the watchdog
   cycle given in the case file.
 
+A case can also end with a core reset that is released while a strobe comes in every
+cycle. Which of the first strobes after the release are captured depends on the reset
+synchronizer, so the bench then checks that ``SAMPLES`` equals ``TIMESTAMP`` and that both
+are at most four below the number of strobes driven since ``rst_n`` rose.
+
 Timing independence
 -------------------
 
@@ -70,7 +75,9 @@ one and two cycles before.
 quantity                                                bound assumed
 ======================================================= ==================================
 strobe of a sample to its effect at the peak finders    32 samples, then 16 cycles
-S2 in the queue to the start of its search, when idle   24 unheld cycles
+S2 in the queue to the start of its search, when idle   24 unheld cycles, where a cycle with
+                                                        ``eb_ready`` high in only one of the
+                                                        two cycles before counts as half
 one search                                              256 to 544 unheld cycles
 end of a search to the record on the port               20 unheld cycles
 one APB access, including the bridge                    64 cycles (the bench fails a longer one)
@@ -99,51 +106,68 @@ Runs
 ----
 
 All twelve runs are listed in the ``bench`` entry of ``design.json``. Times are wall
-times on the RTL with four lanes (Verilator, one thread), and records is the number
-checked. Together the runs take 5.0 s of simulation under ``signoff``.
+times on the RTL with two lanes (Verilator, one thread), and records is the number
+checked. Together the runs take 4.4 s one after another, and about 6 s of run time
+under ``signoff``.
 
 ============ ====== ======== ============= ==========================================================================
 run          time   records  findings      what it covers
 ============ ====== ======== ============= ==========================================================================
-workload     0.4 s  29       R4, R17, R21  30,000 samples at five strobes in seven cycles with noise, three masked
+workload     0.2 s  29       R4, R17, R21  30,000 samples at five strobes in seven cycles with noise, three masked
                                            streams with junk data and non-zero pedestals, 73 S1s and 70 S2 regions,
                                            pile-up and multiplicity vetoes, 19 searches with an S1 written inside.
                                            It prints the figures.
-apb          0.3 s  10       R12, R19      Reset value and all-ones, pattern and zero write-back of every register,
+apb          0.5 s  10       R12, R19      Reset value and all-ones, pattern and zero write-back of every register,
                                            unmapped addresses, read-only registers and ``APPLY``, distinct values
                                            in every register read back together, junk on ``pwdata`` during
-                                           reads. Pedestal and mask writes inside an S2, lane limits without
-                                           ``APPLY``, ``APPLY`` while a search is held, nothing sent with
+                                           reads. Pedestal and mask writes inside an S2, every lane limit
+                                           written without ``APPLY`` to a value that alone would change the next
+                                           record, ``APPLY`` while a search is held, nothing sent with
                                            ``run_enable`` at 0, width writes between strobes.
-core_reset   0.3 s  12       R8, R13       ``rst_n`` in the middle of a search with strobes during it, accesses
+core_reset   0.5 s  12       R8, R13       ``rst_n`` in the middle of a search with strobes during it, accesses
                                            during it (``pslverr``, no effect), configuration and counters
-                                           cleared, a write in the first cycle after a core reset.
-apb_reset    0.2 s  8        R8            ``presetn`` in mid-traffic with no effect on the records, an access in
+                                           cleared, a write in the first cycle after a core reset. A last core
+                                           reset released under a strobe in every cycle, then ``SAMPLES`` against
+                                           ``TIMESTAMP``.
+apb_reset    0.4 s  8        R8, R20       ``presetn`` in mid-traffic with no effect on the records, an access in
                                            the first cycle after it, an access phase held through it and answered
-                                           afterwards.
-reset_sweep  0.5 s  10       R8, R13       Both resets at 100 ns from a random state (random strobes and
+                                           afterwards. The last access before that reset is a ``TIMESTAMP`` write
+                                           that leaves both toggles at 1, so that a core that took the cleared
+                                           request as new would renumber the stream again. At the end, an APB
+                                           read and write with ``test_mode`` high and the resets taken from the
+                                           ports, then both resets.
+reset_sweep  0.9 s  10       R8, R13       Both resets at 100 ns from a random state (random strobes and
                                            ``eb_ready``), alone and together. Each reset in each ``clk`` cycle of a
                                            bridge write over about 340 ns (48 offsets each), with the register read
-                                           back whole old or whole new.
-backpressure 0.2 s  12       R1, R2        ``eb_ready`` low for 1 to 300 cycles, toggled every cycle and random, at
+                                           back whole old or whole new. A core reset in each of 56 cycles around
+                                           the start of a search, each followed by ``SEARCH_CYCLES`` reading zero.
+backpressure 0.3 s  13       R1, R2        ``eb_ready`` low for 1 to 300 cycles, toggled every cycle and random, at
                                            any row of a search and at the dequeue. Counts of S1s, S2s and records
-                                           against the model.
-overflow     0.3 s  89       R18           68 S2s with the builder held: 64 queued and 4 dropped, ``S2_DROPPED``,
+                                           against the model. An S2 queued and dequeued while ``eb_ready`` toggles
+                                           in every cycle, with new lane limits applied after the latest start of
+                                           its search, so that its record must keep the old limits.
+overflow     0.4 s  89       R18           68 S2s with the builder held: 64 queued and 4 dropped, ``S2_DROPPED``,
                                            queue level 64 in ``STATUS``, the overflow flag on the first record
                                            only. Then 24 S2s that reach the queue while it drains, so that queue
                                            writes and reads meet.
-ring         0.1 s  11       R4, R15       1,030 S1s, multiplicity 1,024 with ``ring_full`` and ``mult_veto``, then
-                                           ten searches each with an S1 written in every second cycle, and
-                                           ``SEARCH_CYCLES`` at the full-search length.
-filter       0.4 s  19       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
+ring         0.1 s  12       R4, R15       A search with 700 valid S1s, which needs every bit of the fill count.
+                                           1,030 S1s, multiplicity 1,024 with ``ring_full`` and ``mult_veto``, and an
+                                           ``APPLY`` in the middle of that search of limits that would each reject
+                                           the oldest S1s. Then ten searches each with an S1 written in every
+                                           second cycle, and ``SEARCH_CYCLES`` at the full-search length.
+filter       0.4 s  20       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
                                            256, each after noise left in the delay line, a rewrite of the same
-                                           width, and S2s whose edges fall in heavy noise.
-saturation   0.4 s  15       R9, R16       The tie of R9 (1,026 S1s, #3 and #1,020 saturated, the younger wins), S2
+                                           width, and S2s whose edges fall in heavy noise. Six S1s at ratio 2/256
+                                           whose last sample has ``narrow`` exactly on the level, with the
+                                           product's fraction at 226/256 to 254/256, counted through a width
+                                           window of exactly 129.
+saturation   0.5 s  18       R9, R16       The tie of R9 (1,026 S1s, #3 and #1,020 saturated, the younger wins), S2
                                            width and area saturation, an S1 longer than 1,023 samples, S2s with
                                            negative area. S1 areas just above each power of two from 2^20 to
                                            2^31 after the ratio product, and S1 areas on and one off both
                                            area-ratio bounds of seven S2s, four of each so that every lane tests
-                                           them.
+                                           them. S1s on and one off each edge of the area, width and drift
+                                           windows.
 wrap         0.1 s  6        R3            A timestamp write that makes three queued S2s stale, an S2 that pairs
                                            with S1s and takes the pile-up veto across the 2^24 wrap, an S1 at
                                            0x000100 and an S2 about 5,000 samples later behind a timestamp write.
@@ -152,21 +176,94 @@ baseline     0.1 s  2        R5, R14       10,000 samples at pedestal, then a pa
                                            at short drift gives one record.
 ============ ====== ======== ============= ==========================================================================
 
+The edge tests hold each limit to one value on each side of each edge. An area window
+of 0x9C5B to 0xE5D5 gets S1s of 0x9C5A, 0x9C5B, 0xE5D5 and 0xE5D6, so any limit bit that
+is stuck at either value lets one of them change the multiplicity. The drift window has
+an odd minimum and an even maximum (427 and 726), because its S1s cannot sit on adjacent
+samples, and the S1s sit one sample inside and one outside each edge.
+
 The workload prints the figures that the locked goals read:
 
 ============================ ============================================= ========
 figure                       meaning                                       RTL
 ============================ ============================================= ========
 ``sample_sets_per_strobe``   ``SAMPLES`` over the strobes driven           1.0
-``sample_rate_msps``         ``SAMPLES`` over the time from first to last  100.05
+``sample_rate_msps``         ``SAMPLES`` over the time from first to last  100.045
                              strobe
-``search_cycles``            ``SEARCH_CYCLES``                             256
-``search_lanes``             ``ID[7:0]``                                   4
+``search_cycles``            ``SEARCH_CYCLES``                             512
+``search_lanes``             ``ID[7:0]``                                   2
 ============================ ============================================= ========
 
 The bench also reads ``SEARCH_CYCLES`` at the end of every run in which ``eb_ready`` stays
 high and requires 1,024 / ``LANES`` or one less, which holds the R4 result in the ring and
 workload runs.
+
+Mutants
+-------
+
+``signoff run signoff/ftrg.toml --only bench,coverage,mutants`` runs the twelve runs
+against mutants of the RTL, and ``--seed 2`` draws another set. Both draws pass both
+bars. The steps below were added for mutants that an earlier bench let through.
+
+==================================================== ===================================================
+change in the RTL                                    run and step that catch it
+==================================================== ===================================================
+queue's ``s2_ready`` set inverted, so a search       backpressure, dequeue while ``eb_ready`` toggles
+starts only on odd cycles after the pop
+carry of one ratio bit lost in the ratio product     filter, S1s ending on the ratio level
+S1 area, width or drift limit bit stuck              saturation, S1s on and one off each window edge
+input strobe copy without reset                      core_reset, counts after a release under strobes
+one lane limit loaded without ``APPLY``              apb, every lane limit written without ``APPLY``
+search operand loaded in every cycle                 ring, ``APPLY`` in the middle of a search
+fill count bit 9 lost at the search start            ring, the search with 700 valid S1s
+APB reset select of test mode inverted               apb_reset, the access in test mode
+core never sees the APB reset level                  apb_reset, timestamp write before the APB reset
+search start flag without reset                      reset_sweep, core reset around a search start
+==================================================== ===================================================
+
+These mutants survive, and no run can reach them:
+
+* The S2 area operand loaded in every cycle. The queue's read register changes only on a
+  pop, and a pop is made only between searches, so each load gives the same value.
+* The 16-bit search timer stuck in a bit of its saturated value. It needs one search of
+  more than 65,535 cycles, and the interface does not say what ``SEARCH_CYCLES`` holds
+  then.
+* The bit-23 toggle flag never raised. As the list below says, a toggle that can drop
+  entries comes 2^23 strobes after the last timestamp write.
+
+Reset in four states
+--------------------
+
+``tb/reset_xcheck.sv`` starts the block with every register unknown, as Icarus Verilog
+leaves it, and holds ``rst_n`` and ``presetn`` low together for their minimum length of
+100 ns with both clocks running. From the release on it checks ``eb_valid``,
+``scan_out`` and whether ``eb_record`` is all zero in every ``clk`` cycle, and
+``pready``, ``pslverr`` and whether ``prdata`` is all zero in every ``pclk`` cycle. None of
+them may be X or Z. For 1,500 cycles it drives strobes five in seven with one S1 spike and
+one S2 plateau, reads ``ID``, configures a 16-sample wide window and sets ``run_enable``,
+reads ``STATUS`` and ``SAMPLES``, and drives ``eb_ready`` at random. It also requires one
+record on the port, so that the output path is exercised.
+
+You run it on the RTL with
+
+::
+
+    tb/run_reset_xcheck.sh
+
+and on a netlist by giving a file that lists the Verilog files, one a line:
+
+::
+
+    tb/run_reset_xcheck.sh -o build/reset_xcheck_gates netlist.f
+
+The script takes the SRAM models (``-DFUNCTIONAL``) and the cell models, among them
+``sg13g2_slgcp_1``, from the PDK, so it needs ``PDK_ROOT``. It needs Icarus Verilog 13
+or later, because version 12 leaves the delayed inputs of the cells' timing checks
+undriven and every clock gate then stays closed. It fails on a missing tool, model or
+file, a compile error, a simulator error or time-out, and any unknown value. On the RTL it
+passes with one record sent. A copy of the RTL in which ``eb_valid`` was taken out of
+the early reset failed with ``eb_valid is x`` in the first two ``clk`` cycles after the
+release, as it should.
 
 Readings of the specification
 -----------------------------
@@ -190,16 +287,27 @@ Not covered
 * The literal R3 case (an S2 2^24 + 5,000 samples after its S1) is not run. 2^24
   strobes took 84 s of wall time on the RTL, twice the budget of all runs together. The
   wrap run covers the ring clear of a timestamp write instead, and the ageing at bit-23
-  toggles and stale by age (2^23 samples) are not reached by any run.
+  toggles and stale by age (2^23 samples) are not reached by any run. A timestamp write
+  restarts the count of S1s since a toggle, so the first toggle after it drops nothing,
+  and a second toggle is 2^23 strobes (about 42 s) later.
 * An S2 that arrives in the cycle in which a full queue is read (R18) is not aimed at,
   because either outcome is allowed and the expected records would differ.
 * An S1 written in the last cycle of a search (R4) is not aimed at from the ports. In
   the ring run S1s are written in every second cycle of ten searches with alternating
   phase, and ``SEARCH_CYCLES`` shows that no search grew.
-* The two-lane configuration is not run, because the bench may not override ``LANES``.
-  The timing bounds above allow for it.
-* Scan shift and ``test_mode`` are not exercised: ``scan_en``, ``test_mode`` and
-  ``scan_in`` are held low and ``scan_out`` is not checked.
+* The four-lane configuration is not run, because the bench may not override ``LANES``,
+  which ``ftrg_top`` sets to 2. The timing bounds above allow for both.
+* A search with two lanes does not advance while ``eb_ready`` toggles in every cycle.
+  The enabled cycles then all fall in one bank turn, so each lane reads only one of its
+  banks until the pattern changes (a toggle of 3,000 cycles in mid-search gave
+  ``SEARCH_CYCLES`` 3,340). The specification gives no rate for such a pattern, so no
+  run holds a search to one. The bounds above count no progress in those cycles, except
+  for the start of a search.
+* Scan shift is not exercised: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is
+  not checked. ``test_mode`` is raised only for the APB access at the end of the
+  apb_reset run.
+* ``SEARCH_CYCLES`` of a search longer than 65,535 cycles is not checked, because the
+  interface document does not say whether the 16-bit field saturates or wraps.
 * Partial register values from a reset between clock edges (R8) cannot show in
   zero-delay simulation. The sweep checks the outcome of the transfer only.
 * ``SEARCH_CYCLES`` with held cycles is only checked to be non-zero.

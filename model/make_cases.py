@@ -30,7 +30,8 @@ SMP, RDY, CTL, EXP, SEG = 1, 2, 3, 4, 5
  S_PHASE) = range(1, 12)
 R_LEVEL, R_TOGGLE, R_RANDOM, R_UNTIL, R_SEED, R_END = range(1, 7)
 (C_UNTIL, C_WRITE, C_READ, C_EITHER, C_AFTER, C_RESET, C_WRITE_RESET, C_PHASE, C_FIGURES,
- C_RECORDS, C_SEARCH, C_HELD, C_FIRST, C_WATCHDOG, C_ASSERT, C_END, C_RELEASE) = range(1, 18)
+ C_RECORDS, C_SEARCH, C_HELD, C_FIRST, C_WATCHDOG, C_ASSERT, C_END, C_RELEASE,
+ C_COUNTS, C_TEST_MODE) = range(1, 20)
 TEXT_MORE = 0xFFF
 
 CORE, APB, BOTH = 1, 2, 3
@@ -216,7 +217,7 @@ class ReadyThread:
 class Op:
     __slots__ = ("kind", "address", "data", "start_lo", "start_hi", "end_hi", "expect",
                  "mask", "error", "which", "offset_ps", "length_ps", "extra",
-                 "index", "segment")
+                 "index", "segment", "through")
 
     def __init__(self, kind, **fields):
         self.kind = kind
@@ -230,6 +231,7 @@ class Op:
         self.length_ps = 0
         self.extra = 0
         self.segment = None
+        self.through = False
         for key, value in fields.items():
             setattr(self, key, value)
 
@@ -286,10 +288,10 @@ class Case:
     def read_after(self, address, if_error, if_done, mask=0xFFFFFFFF):
         return self._op("after", address=address, data=if_error, expect=if_done, mask=mask)
 
-    def reset(self, which, length_ps, offset_ps=0):
+    def reset(self, which, length_ps, offset_ps=0, through=False):
         duration = (offset_ps + length_ps) // CLK_PS + 4
         return self._op("reset", duration=duration, which=which, length_ps=length_ps,
-                        offset_ps=offset_ps)
+                        offset_ps=offset_ps, through=through)
 
     def write_reset(self, address, data, which, offset_ps, length_ps):
         duration = APB_MAX + (offset_ps + length_ps) // CLK_PS + 8
@@ -322,6 +324,13 @@ class Case:
 
     def search_check(self, exact):
         return self._op("search", data=1 if exact else 0)
+
+    def set_test_mode(self, level):
+        return self._op("test_mode", duration=4, data=level)
+
+    def counts_check(self):
+        """SAMPLES against TIMESTAMP and the strobes driven since the core reset ended."""
+        return self._op("counts", duration=2 * APB_MAX)
 
     # Composite steps
 
@@ -389,15 +398,19 @@ class Counter:
         return certain
 
 
-def progress_end(ready, start, cycles):
-    """Cycle by which `cycles` unheld cycles have passed from `start`."""
+def progress_end(ready, start, cycles, halves=False):
+    """Cycle by which `cycles` unheld cycles have passed from `start`. With `halves`,
+    a cycle with eb_ready high in only one of the two cycles before counts as half."""
     if start >= INF:
         return INF
     count = 0
     cycle = start
     limit = start + 4 * len(ready.values) + 100000
-    while count < cycles:
-        if ready.at(cycle - 1) and ready.at(cycle - 2):
+    while count < 2 * cycles:
+        permits = ready.at(cycle - 1) + ready.at(cycle - 2)
+        if permits == 2:
+            count += 2
+        elif permits == 1 and halves:
             count += 1
         cycle += 1
         if cycle > limit:
@@ -503,9 +516,17 @@ def analyse(case):
                 break
         if not placed:
             inside = any(lo <= cycle <= hi - 12 for lo, hi, _ in bounds)
-            if not inside:
+            through = any(op.through and lo <= cycle for lo, _, op in bounds)
+            if not (inside or through):
                 raise GenerationError("%s: strobe at cycle %d too close to a core reset edge"
                                       % (case.name, cycle))
+    # Strobes through a release leave the numbering open, so nothing may follow them
+    for segment in segments[1:]:
+        if segment.reset_op.through:
+            segment.samples = []
+            if segment.index != len(segments) - 1:
+                raise GenerationError("%s: a core reset follows one with strobes through "
+                                      "its release" % case.name)
     for op in case.ops:
         for segment in segments:
             if segment.start - RESET_SETTLE <= op.start_lo < segment.end or (
@@ -682,7 +703,7 @@ def analyse_segment(case, segment):
             earliest = max(earliest, previous["start_lo"] + SEARCH_MIN)
             latest = max(latest, previous["end_hi"])
         item["start_lo"] = search_may_start(ready, earliest)
-        item["start_hi"] = progress_end(ready, latest, START_SLACK)
+        item["start_hi"] = progress_end(ready, latest, START_SLACK, halves=True)
         item["end_lo"] = item["start_lo"] + SEARCH_MIN
         item["end_hi"] = progress_end(ready, item["start_hi"], SEARCH_MAX)
         item["assemble_hi"] = progress_end(ready, item["end_hi"], OUT_SLACK)
@@ -958,6 +979,10 @@ def encode_op(op):
         return [word(CTL, C_FIGURES)]
     if op.kind == "search":
         return [word(CTL, C_SEARCH, op.data)]
+    if op.kind == "counts":
+        return [word(CTL, C_COUNTS)]
+    if op.kind == "test_mode":
+        return [word(CTL, C_TEST_MODE, op.data)]
     if op.kind == "watchdog":
         return [word(CTL, C_WATCHDOG, op.data)]
     if op.kind == "assert":
@@ -1210,13 +1235,18 @@ def run_apb():
     case.smp.segment(30, 500)
     quiet(case, 700)
 
-    case.configure([(m.DRIFT_MAX, 30), (m.S1_AREA_MIN, 0xFFFFFF)],
-                   "lane limits without APPLY")
+    # Write every shadow with a value that alone would change the next record
+    rejecting = [(m.DRIFT_MIN, 0xFFFFFF), (m.DRIFT_MAX, 30), (m.S1_WIDTH, 1000 | 1000 << 16),
+                 (m.S1_AREA_MIN, 0xFFFFFF), (m.S1_AREA_MAX, 1), (m.AREA_RATIO, 255),
+                 (m.MULT_MAX, 0), (m.PILEUP_WINDOW, 0xFFFFFF)]
+    case.configure(rejecting, "lane limits without APPLY")
     case.read(m.DRIFT_MAX)
+    case.read(m.S1_WIDTH)
     s1_pulse(case, 5000, 2)
     quiet(case, 300)
     s2_pulse(case, 400, 100)
     quiet(case, 700)
+    case.configure(lane_writes(settings)[:-1], "shadows back to the active set")
 
     # Hold the builder while the search of this pair runs, then apply new limits
     s1_pulse(case, 6000, 2)
@@ -1310,7 +1340,20 @@ def run_core_reset():
     physics_traffic(case, rng, 4000, pair_share=0.9)
     quiet(case, 300)
     final_checks(case)
+    reset_through_strobes(case)
     return case
+
+
+def reset_through_strobes(case):
+    """A core reset released while a strobe comes in every cycle, then the counts."""
+    begin = case.control_at_stream(QUIET)
+    case.note("core reset with a strobe in every cycle through its release")
+    case.smp.set_mode(0)
+    case.smp.until(begin + 4)
+    case.smp.segment(60, 0)
+    case.reset(CORE, 100000, through=True)
+    case.at(case.smp.cycle + QUIET)
+    case.counts_check()
 
 
 def run_apb_reset():
@@ -1322,6 +1365,17 @@ def run_apb_reset():
     setup(case, settings, pedestals=pedestals, noise=4, text="configure")
     case.phase("traffic")
     physics_traffic(case, rng, 3000, pair_share=0.9)
+
+    # Leave the toggles apart from their reset value with a timestamp write as the
+    # last access, so that the APB reset clears a request that the core has already
+    # performed. A core that took it as new would renumber the stream again.
+    case.control_at_stream()
+    if bridge_parity(case):
+        case.read(m.CTRL)
+    case.note("timestamp write as the last access before the APB reset")
+    case.write(m.TIMESTAMP, 0x400000)
+    case.resume_after_control()
+
     mark = case.smp.cycle
     physics_traffic(case, rng, 4000, pair_share=0.9)
     case.at(mark)
@@ -1336,7 +1390,31 @@ def run_apb_reset():
     physics_traffic(case, rng, 3000, pair_share=0.9)
     quiet(case, 300)
     final_checks(case)
+
+    # Take both resets from their ports in test mode, with scan_en low, then reset
+    # both domains as required after test mode
+    case.control_at_stream()
+    case.note("test mode, resets taken from the ports")
+    case.set_test_mode(1)
+    case.read(m.ID, 0x46540100, mask=0xFFFFFF00)
+    case.write(m.PILEUP_WINDOW, 0x000321)
+    case.read(m.PILEUP_WINDOW)
+    case.set_test_mode(0)
+    case.reset(BOTH, 100000)
     return case
+
+
+def bridge_parity(case):
+    """Parity of the accesses through the bridge so far, the bench's first ID read
+    included. Only a run without resets so far has a known parity."""
+    reads = {"write": 1, "read": 1, "either": 1, "after": 1, "search": 1, "counts": 2,
+             "figures": 3}
+    count = 1
+    for op in case.ops:
+        if op.kind in ("reset", "write_reset", "first", "held", "assert", "release"):
+            raise GenerationError("%s: bridge parity after a reset is not known" % case.name)
+        count += reads.get(op.kind, 0)
+    return count % 2
 
 
 def run_reset_sweep():
@@ -1397,7 +1475,33 @@ def run_reset_sweep():
     physics_traffic(case, rng, 1500, pair_share=0.9, s2_gap=(80, 200))
     quiet(case, 300)
     final_checks(case, exact_search=False)
+    reset_at_search_start(case)
     return case
+
+
+def reset_at_search_start(case):
+    """A core reset asserted in each cycle around the start of a search. SEARCH_CYCLES
+    must read zero after each, since no search has run since that reset."""
+    case.control_at_stream()
+    case.note("core reset in each cycle around a search start")
+    case.smp.set_mode(0)
+    case.smp.set_noise(0)
+    for stream in range(m.STREAMS):
+        case.smp.set_base(stream, 0)
+    for step in range(56):
+        case.control_at_stream()
+        case.write(m.WIDE_WIDTH, 7)
+        case.write(m.RATIO, 64)
+        case.write(m.CTRL, 1)
+        case.resume_after_control()
+        quiet(case, 40)
+        case.smp.segment(30, 2000)
+        assert_at = case.smp.cycle + 5 + step
+        quiet(case, assert_at - case.smp.cycle)
+        case.at(assert_at)
+        case.reset(CORE, 100000)
+        case.at(case.t_hi + RESET_SETTLE)
+        case.read(m.SEARCH_CYCLES)
 
 
 def run_backpressure():
@@ -1425,8 +1529,33 @@ def run_backpressure():
             case.ready.random(rng.randint(100, 600), rng.choice([64, 128, 200]))
         else:
             case.ready.level(1, rng.randint(100, 800))
+    toggled_dequeue(case)
     final_checks(case, exact_search=False, deadline_margin=60000)
     return case
+
+
+def toggled_dequeue(case):
+    """An S2 queued and dequeued while eb_ready toggles in every cycle. New lane limits
+    are applied while the toggling goes on, after the latest start of the search, so
+    the record must still pair the S2 with its S1 under the old limits."""
+    quiet(case, 1500)
+    case.phase("dequeue while eb_ready toggles")
+    begin = case.smp.cycle
+    s1_pulse(case, 6000, 2)
+    quiet(case, 400)
+    s2_pulse(case, 400, 100)
+    quiet(case, 200)
+    apply_at = case.smp.cycle + 60
+    case.at(apply_at)
+    case.note("APPLY while eb_ready toggles")
+    case.write(m.DRIFT_MIN, 5000)
+    case.write(m.APPLY, 0)
+    toggle_end = case.t_hi + 40
+    case.ready.until(begin, 1)
+    case.ready.toggle(toggle_end - begin)
+    case.ready.level(1, 10)
+    case.smp.until(toggle_end)
+    quiet(case, 1200)
 
 
 def run_overflow():
@@ -1478,12 +1607,31 @@ def run_ring():
         "area_ratio": (1, 255), "mult_max": 1023, "pileup": 0,
     }
     setup(case, settings, pedestals=[1000 + 17 * i for i in range(32)], text="configure")
-    case.phase("1030 S1s")
-    case.smp.train(1030, 1, 2000, 1, 0)
+    case.phase("700 S1s, then 330 more")
+    train_start = case.smp.cycle
+    case.smp.train(700, 1, 2000, 1, 0)
     quiet(case, 12)
     s2_pulse(case, 1500, 30, rise=0)
+    quiet(case, 900)
+    case.smp.train(330, 1, 2000, 1, 0)
+    quiet(case, 12)
+    s2_pulse(case, 1500, 30, rise=0)
+
+    # Apply a set of limits that would each reject the oldest S1s while the search
+    # runs, so that the record must keep the set taken at the start
+    case.at(train_start + 100)
+    case.note("shadows that change every lane limit")
+    for address, value in ((m.DRIFT_MIN, 0xFFFFFF), (m.DRIFT_MAX, 30),
+                           (m.S1_WIDTH, 1000 | 1000 << 16), (m.S1_AREA_MIN, 0xFFFFFF),
+                           (m.S1_AREA_MAX, 1), (m.AREA_RATIO, 255), (m.MULT_MAX, 2047),
+                           (m.PILEUP_WINDOW, 0xFFFFFF)):
+        case.write(address, value)
+    quiet(case, 100)
+    case.at(case.smp.cycle)
+    case.note("APPLY in the middle of the search")
+    case.write(m.APPLY, 0)
     quiet(case, 800)
-    case.configure([(m.DRIFT_MAX, 1000), (m.APPLY, 0)], "drift window 1000")
+    case.configure(lane_writes(dict(settings, drift=(10, 1000))), "drift window 1000")
     case.phase("an S1 train through every search")
     for index in range(10):
         case.smp.train(360 + index % 2, 1, 2000, 1, 0)
@@ -1534,6 +1682,18 @@ def run_filter():
     s2_pulse(case, 500, 400)
     quiet(case, 400)
 
+    # Pulses whose last S1-like sample has narrow exactly on the level, with the
+    # product's fraction at 226/256 to 254/256, so that a carry lost or added in the
+    # product moves the S1 width from 129 to 128
+    exact = dict(base, narrow=1, wide=256, ratio=2, s1_threshold=50, s2_threshold=20000,
+                 width=(129, 129), drift=(200, 6000))
+    settle(case, filter_writes(exact) + lane_writes(exact), "S1s ending on the ratio level")
+    for amplitude in (113, 118, 120, 123, 126, 127):
+        case.smp.segment(129, amplitude)
+        quiet(case, 300)
+    s2_pulse(case, 400, 300, rise=0)
+    quiet(case, 700)
+
     # Let noise decide where S2s begin and end, so every bit of the sums counts
     noisy = dict(base, narrow=5, wide=200, ratio=60, s1_threshold=1 << 24, s2_threshold=40000,
                  s2_area_min=20000)
@@ -1576,6 +1736,7 @@ def run_saturation():
     quiet(case, 800)
     products(case, settings)
     boundaries(case, settings)
+    limit_edges(case, settings)
     negative = dict(settings, ratio=0, s1_threshold=100000, s2_threshold=-(1 << 26),
                     s2_area_min=0, width=(1, 1023), drift=(10, 20000))
     settle(case, filter_writes(negative) + lane_writes(negative), "negative regions")
@@ -1611,8 +1772,8 @@ def products(case, settings):
         quiet(case, 900)
 
 
-def s2_area_of(settings, amplitude, width):
-    """Area of the S2 region that a flat pulse gives on a quiet stream."""
+def s2_region_of(settings, amplitude, width):
+    """The S2 region that a flat pulse gives on a quiet stream, numbered from the pulse."""
     path = m.SamplePath()
     for address, value in filter_writes(settings) + [(m.CTRL, 1)]:
         path.set_register(address, value)
@@ -1620,8 +1781,62 @@ def s2_area_of(settings, amplitude, width):
     for index, x in enumerate(stream):
         _, _, _, s2, _ = path.step([x] + [0] * 31, index)
         if s2 is not None and s2.area > settings["s2_area_min"]:
-            return s2.area
+            s2.ts -= 100
+            return s2
     raise GenerationError("no S2 from a pulse of %d for %d samples" % (amplitude, width))
+
+
+def s2_area_of(settings, amplitude, width):
+    """Area of the S2 region that a flat pulse gives on a quiet stream."""
+    return s2_region_of(settings, amplitude, width).area
+
+
+def limit_edges(case, settings):
+    """S1s on and one off each edge of the drift, width and area windows. Each limit
+    has an S1 that it must reject one step outside and one that it must accept, so a
+    limit bit stuck at either value changes the multiplicity."""
+    amplitude, width = 9000, 100
+    s2 = s2_region_of(settings, amplitude, width)
+    if s2.area > 255 * 8000:
+        raise GenerationError("S2 area %d too large for the area-ratio bound" % s2.area)
+    open_limits = dict(settings, drift=(10, 2000), width=(1, 1023), area=(0, 0xFFFFFF),
+                       area_ratio=(0, 255))
+    quiet(case, 2100)
+
+    # Area window, four copies of each S1 so that every bank holds one
+    low, high = 0x9C5B, 0xE5D5
+    limits = dict(open_limits, area=(low, high))
+    case.configure(lane_writes(limits), "S1 area window 0x%06x to 0x%06x" % (low, high))
+    for value in (low - 1, low, high, high + 1):
+        for _ in range(4):
+            case.smp.segment(1, value)
+            quiet(case, 70)
+    s2_pulse(case, amplitude, width, rise=0)
+    quiet(case, 2100)
+
+    # Width window
+    limits = dict(open_limits, width=(3, 10))
+    case.configure(lane_writes(limits), "S1 width window 3 to 10")
+    for value in (2, 3, 10, 11):
+        for _ in range(4):
+            case.smp.segment(value, 8000)
+            quiet(case, 70)
+    s2_pulse(case, amplitude, width, rise=0)
+    quiet(case, 2100)
+
+    # Drift window, odd minimum and even maximum so that one S1 on each side of each
+    # edge covers bit 0 too. The sample count is the timestamp, since this run has no
+    # timestamp write.
+    low, high = 0x1AB, 0x2D6
+    limits = dict(open_limits, drift=(low, high))
+    case.configure(lane_writes(limits), "drift window %d to %d" % (low, high))
+    s2_ts = len(case.smp.cycles) + high + 1
+    for drift in (high + 1, high - 1, low + 1, low - 1):
+        quiet(case, s2_ts - drift - len(case.smp.cycles))
+        s1_pulse(case, 8000, 1)
+    quiet(case, s2_ts - s2.ts - len(case.smp.cycles))
+    s2_pulse(case, amplitude, width, rise=0)
+    quiet(case, 2100)
 
 
 def boundaries(case, settings):
@@ -1731,7 +1946,7 @@ def main():
             print("  GENERATION FAILED: %s" % error)
             failed = True
             continue
-        path, count = write_case(case, segments)
+        path, count = write_case(case, segments, arguments.out)
         records = sum(len(segment.records) for segment in segments)
         s1 = sum(len(segment.result["s1"]) for segment in segments)
         s2 = sum(len(segment.result["s2"]) for segment in segments)
