@@ -143,7 +143,8 @@ offset  name             type fields
 0x088   S2_COUNT         RO   S2 records offered to the queue (wraps)
 0x08C   S2_DROPPED       RO   S2 records dropped on a full queue (wraps)
 0x090   RECORDS          RO   records sent on the event-builder port (wraps)
-0x094   SEARCH_CYCLES    RO   [15:0] longest search since the core reset, in cycles
+0x094   SEARCH_CYCLES    RO   [15:0] longest search since the core reset, in cycles,
+                              saturating at 65,535
 0x100   PEDESTAL[i]      RW   [15:0] pedestal of stream ``i``, at ``0x100 + 4i``, i = 0 to 31
 ======= ================ ==== ===============================================================
 
