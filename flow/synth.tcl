@@ -40,8 +40,10 @@ techmap {t:$*dff*} a:keep %i
 setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} {t:$_*DFF*} %i
 
 # Generic synthesis
+# The generic pass skips its own quick ABC mapping, which collapses the Brent-Kung carry trees into
+# ripple chains; the delay-driven ABC run below maps the adders with their trees intact.
 synth -top $top -run :fine
-synth -top $top -run fine:check
+synth -top $top -run fine:check -noabc
 select -assert-none {t:$_DLATCH*} {t:$_SR_*} {t:$dlatch*} {t:$sr}
 setundef -zero
 

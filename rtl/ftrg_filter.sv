@@ -28,8 +28,11 @@ module ftrg_filter (
   (* keep *) logic strobe_copy;
   logic strobe_clk;
 
-  logic restart_pending;
-  logic restart_now;
+  logic       local_restart;
+  logic [3:0] local_narrow_width_m1;
+  logic [7:0] local_wide_width_m1;
+  logic       restart_pending;
+  logic       restart_now;
 
   logic signed [21:0] delay_line [16];
   logic [8:0]         restart_count;
@@ -98,14 +101,28 @@ module ftrg_filter (
     .gated_clk   (strobe_clk)
   );
 
+  // Take the widths locally. Delay the restart request with them, so that a
+  // restart sees the widths of its own write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_restart <= 1'b0;
+      local_narrow_width_m1 <= '0;
+      local_wide_width_m1 <= '0;
+    end else begin
+      local_restart <= restart;
+      local_narrow_width_m1 <= narrow_width_m1;
+      local_wide_width_m1 <= wide_width_m1;
+    end
+  end
+
   // Hold a restart request until a strobe performs it
-  assign restart_now = strobe_copy & (restart | restart_pending);
+  assign restart_now = strobe_copy & (local_restart | restart_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_pending <= 1'b0;
     end else begin
-      restart_pending <= ~strobe_copy & (restart | restart_pending);
+      restart_pending <= ~strobe_copy & (local_restart | restart_pending);
     end
   end
 
@@ -131,13 +148,13 @@ module ftrg_filter (
       end else if (!restart_count[8]) begin
         restart_count <= restart_count + 9'd1;
       end
-      if (!restart_now && restart_count > 9'(narrow_width_m1)) begin
-        narrow_leaving <= delay_line[narrow_width_m1];
+      if (!restart_now && restart_count > 9'(local_narrow_width_m1)) begin
+        narrow_leaving <= delay_line[local_narrow_width_m1];
       end else begin
         narrow_leaving <= '0;
       end
-      wide_valid_1 <= !restart_now && restart_count > 9'(wide_width_m1);
-      wide_from_line_1 <= wide_width_m1 == 8'd0;
+      wide_valid_1 <= !restart_now && restart_count > 9'(local_wide_width_m1);
+      wide_from_line_1 <= local_wide_width_m1 == 8'd0;
       first_1 <= restart_now;
     end
   end
@@ -151,8 +168,8 @@ module ftrg_filter (
       read_armed <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 8'd1;
-      read_pointer <= write_pointer + 8'd1 - wide_width_m1;
-      read_armed <= wide_width_m1 != 8'd0;
+      read_pointer <= write_pointer + 8'd1 - local_wide_width_m1;
+      read_armed <= local_wide_width_m1 != 8'd0;
     end
   end
 

@@ -22,9 +22,7 @@ module ftrg_lane #(
   input  logic [7:0]             ratio_hi,
   input  logic [9:0]             write_pointer,
   input  logic [10:0]            fill_count,
-  input  logic                   phase,
   input  logic [BANKS-1:0]       port_busy,
-  output logic [BANKS-1:0]       read_request,
   output logic [BANKS-1:0]       read_strobe,
   output logic [BANKS-1:0][7:0]  read_row,
   input  logic [BANKS-1:0][63:0] read_data,
@@ -44,6 +42,8 @@ module ftrg_lane #(
   logic                  running;
   logic [BANKS-1:0][9:0] bank_age;
   logic [BANKS-1:0]      turn;
+  logic [BANKS-1:0]      port_wait;
+  logic [BANKS-1:0]      read_request;
   logic [BANKS-1:0]      taken;
   logic [BANKS-1:0]      bank_done;
   logic                  counts_done;
@@ -56,7 +56,10 @@ module ftrg_lane #(
   logic [BANKS-1:0][63:0] capture;
   logic                   capture_valid;
   logic [9:0]             capture_age;
-  logic [63:0]            entry;
+
+  logic        entry_valid;
+  logic [63:0] entry;
+  logic [9:0]  entry_age;
 
   logic        test_valid;
   logic [23:0] test_drift;
@@ -64,14 +67,15 @@ module ftrg_lane #(
   logic [9:0]  test_age;
   logic        test_area_high;
   logic        test_width_sat;
-  logic        test_width_ok;
-  logic        test_area_ok;
-  logic [27:0] lo_low_part;
-  logic [27:0] lo_high_part;
-  logic [27:0] hi_low_part;
-  logic [27:0] hi_high_part;
-  logic [31:0] lo_product;
-  logic [31:0] hi_product;
+  logic        test_limits_ok;
+  logic [31:0] lo_sum;
+  logic [31:0] lo_carry;
+  logic [31:0] hi_sum;
+  logic [31:0] hi_carry;
+  logic [63:0] lo_terms;
+  logic [63:0] hi_terms;
+  logic [33:0] lo_margin;
+  logic [33:0] hi_margin;
 
   logic        match_valid;
   logic [23:0] match_drift;
@@ -81,17 +85,38 @@ module ftrg_lane #(
   logic        match_width_sat;
   logic        replace;
 
-  // Multiply an area by four ratio bits
-  function automatic logic [27:0] partial_product(input logic [23:0] area, input logic [3:0] ratio);
-    logic [27:0] term0;
-    logic [27:0] term1;
-    logic [27:0] term2;
-    logic [27:0] term3;
-    term0 = ratio[0] ? {4'd0, area} : 28'd0;
-    term1 = ratio[1] ? {3'd0, area, 1'b0} : 28'd0;
-    term2 = ratio[2] ? {2'd0, area, 2'b0} : 28'd0;
-    term3 = ratio[3] ? {1'd0, area, 3'b0} : 28'd0;
-    return (term0 + term1) + (term2 + term3);
+  // Reduce area x ratio to a sum and a carry word, {carry, sum}. Every term is
+  // positive and the product is below 2^32, so neither word loses a bit.
+  function automatic logic [63:0] carry_save_product(input logic [23:0] area, input logic [7:0] ratio);
+    logic [31:0] term [8];
+    logic [31:0] sum_a;
+    logic [31:0] carry_a;
+    logic [31:0] sum_b;
+    logic [31:0] carry_b;
+    logic [31:0] sum_c;
+    logic [31:0] carry_c;
+    logic [31:0] sum_d;
+    logic [31:0] carry_d;
+    logic [31:0] sum_e;
+    logic [31:0] carry_e;
+    logic [31:0] sum_f;
+    logic [31:0] carry_f;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      term[bit_index] = ratio[bit_index] ? 32'(area) << bit_index : 32'd0;
+    end
+    sum_a = term[0] ^ term[1] ^ term[2];
+    carry_a = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+    sum_b = term[3] ^ term[4] ^ term[5];
+    carry_b = ((term[3] & term[4]) | (term[3] & term[5]) | (term[4] & term[5])) << 1;
+    sum_c = sum_a ^ carry_a ^ sum_b;
+    carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+    sum_d = carry_b ^ term[6] ^ term[7];
+    carry_d = ((carry_b & term[6]) | (carry_b & term[7]) | (term[6] & term[7])) << 1;
+    sum_e = sum_c ^ carry_c ^ sum_d;
+    carry_e = ((sum_c & carry_c) | (sum_c & sum_d) | (carry_c & sum_d)) << 1;
+    sum_f = sum_e ^ carry_e ^ carry_d;
+    carry_f = ((sum_e & carry_e) | (sum_e & carry_d) | (carry_e & carry_d)) << 1;
+    return {carry_f, sum_f};
   endfunction
 
   ftrg_clock_gate u_gate (
@@ -103,12 +128,24 @@ module ftrg_lane #(
 
   // Select the bank of this cycle
   if (BANKS == 2) begin : two_banks
+    // Bank b is read while the phase equals b[0]. The ring writes a bank only
+    // in its other turn, so the lane never waits for the port. The phase is
+    // this lane's own copy of the ring's.
+    (* keep *) logic phase;
     logic read_bank;
     logic capture_bank;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase <= 1'b0;
+      end else begin
+        phase <= ~phase;
+      end
+    end
+
     assign turn = {phase, ~phase};
+    assign port_wait = '0;
     assign current_age = phase ? bank_age[1] : bank_age[0];
-    assign entry = capture_bank ? capture[1] : capture[0];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -119,25 +156,51 @@ module ftrg_lane #(
         capture_bank <= read_bank;
       end
     end
+
+    // Pick the captured word in a stage of its own, because the select drives
+    // 64 multiplexers
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid <= 1'b0;
+        entry <= '0;
+        entry_age <= '0;
+      end else begin
+        entry_valid <= capture_valid;
+        entry <= capture_bank ? capture[1] : capture[0];
+        entry_age <= capture_age;
+      end
+    end
   end else begin : one_bank
     assign turn = 1'b1;
+    assign port_wait = port_busy;
     assign current_age = bank_age[0];
+    assign entry_valid = capture_valid;
     assign entry = capture[0];
+    assign entry_age = capture_age;
   end
 
   // Request reads
   assign read_request = turn & ~bank_done & {BANKS{running}};
   assign read_strobe = read_request & {BANKS{enable}};
-  assign taken = read_request & ~port_busy;
-  assign read_taken = |(read_strobe & ~port_busy);
+  assign taken = read_request & ~port_wait;
+
+  // Report each taken read to the search timer. This flop is not behind the
+  // gate, so that it clears in a held cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= |(read_strobe & ~port_wait);
+    end
+  end
 
   // Finish after the pipeline drains
   assign counts_done = &bank_done;
-  assign finishing = running && counts_done && !read_valid && !capture_valid && !test_valid;
+  assign finishing = running && counts_done && !read_valid && !capture_valid && !entry_valid && !test_valid;
 
-  // Step through each bank from its newest row. A ring write on the bank
-  // counts as a port cycle, so the lane skips the oldest row, which the write
-  // has replaced. A write in a held cycle is not counted.
+  // Step through each bank from its newest row. With four lanes a ring write
+  // on the bank counts as a port cycle, so the lane skips the oldest row,
+  // which the write has replaced. A write in a held cycle is not counted.
   for (genvar bank = 0; bank < BANKS; bank++) begin : bank_state
     logic [7:0] row;
     logic [9:0] age;
@@ -205,7 +268,10 @@ module ftrg_lane #(
     end
   end
 
-  // Test drift, width and area
+  // Test drift, width and area, and start both ratio products
+  assign lo_terms = carry_save_product(entry[47:24], ratio_lo);
+  assign hi_terms = carry_save_product(entry[47:24], ratio_hi);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       test_valid <= 1'b0;
@@ -214,31 +280,31 @@ module ftrg_lane #(
       test_age <= '0;
       test_area_high <= 1'b0;
       test_width_sat <= 1'b0;
-      test_width_ok <= 1'b0;
-      test_area_ok <= 1'b0;
-      lo_low_part <= '0;
-      lo_high_part <= '0;
-      hi_low_part <= '0;
-      hi_high_part <= '0;
+      test_limits_ok <= 1'b0;
+      lo_sum <= '0;
+      lo_carry <= '0;
+      hi_sum <= '0;
+      hi_carry <= '0;
     end else begin
-      test_valid <= capture_valid;
+      test_valid <= entry_valid;
       test_drift <= s2_ts - entry[23:0];
       test_area <= entry[47:24];
-      test_age <= capture_age;
+      test_age <= entry_age;
       test_area_high <= entry[58];
       test_width_sat <= entry[60];
-      test_width_ok <= entry[57:48] >= s1_width_min && entry[57:48] <= s1_width_max;
-      test_area_ok <= entry[47:24] >= s1_area_min && entry[47:24] <= s1_area_max;
-      lo_low_part <= partial_product(entry[47:24], ratio_lo[3:0]);
-      lo_high_part <= partial_product(entry[47:24], ratio_lo[7:4]);
-      hi_low_part <= partial_product(entry[47:24], ratio_hi[3:0]);
-      hi_high_part <= partial_product(entry[47:24], ratio_hi[7:4]);
+      test_limits_ok <= entry[57:48] >= s1_width_min && entry[57:48] <= s1_width_max
+        && entry[47:24] >= s1_area_min && entry[47:24] <= s1_area_max;
+      lo_sum <= lo_terms[31:0];
+      lo_carry <= lo_terms[63:32];
+      hi_sum <= hi_terms[31:0];
+      hi_carry <= hi_terms[63:32];
     end
   end
 
-  // Apply window and ratio tests
-  assign lo_product = {lo_high_part, 4'd0} + {4'd0, lo_low_part};
-  assign hi_product = {hi_high_part, 4'd0} + {4'd0, hi_low_part};
+  // Compare each product with the S2 area in one carry chain. The sign of the
+  // 34-bit difference decides.
+  assign lo_margin = {10'd0, s2_area} - {2'd0, lo_sum} - {2'd0, lo_carry};
+  assign hi_margin = {2'd0, hi_sum} + {2'd0, hi_carry} - {10'd0, s2_area};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,9 +315,9 @@ module ftrg_lane #(
       match_area_high <= 1'b0;
       match_width_sat <= 1'b0;
     end else begin
-      match_valid <= test_valid && test_width_ok && test_area_ok
+      match_valid <= test_valid && test_limits_ok
         && test_drift >= drift_min && test_drift <= {1'b0, drift_max}
-        && lo_product <= {8'd0, s2_area} && {8'd0, s2_area} <= hi_product;
+        && !lo_margin[33] && !hi_margin[33];
       match_drift <= test_drift;
       match_area <= test_area;
       match_age <= test_age;

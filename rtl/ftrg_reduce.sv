@@ -20,7 +20,7 @@ module ftrg_reduce #(
   input  logic [60:0]                       s2_record,
   input  logic                              s2_stale,
   input  logic                              previous_valid,
-  input  logic [23:0]                       previous_ts,
+  input  logic [23:0]                       pileup_distance,
   input  logic                              ring_full,
   input  logic [10:0]                       mult_max,
   input  logic [23:0]                       pileup_window,
@@ -42,12 +42,14 @@ module ftrg_reduce #(
   logic                              search_stale;
   logic                              search_ring_full;
   logic [10:0]                       search_mult_max;
+  logic                              search_previous_valid;
+  logic [23:0]                       search_distance;
+  logic [23:0]                       search_window;
 
   logic                            pairs_valid;
   logic [PAIRS-1:0][COUNT_WIDTH:0] pair_count;
   logic [PAIRS-1:0][60:0]          pair_best;
   logic                            pileup_veto;
-  logic [23:0]                     pileup_distance;
 
   logic        total_valid;
   logic [10:0] total_count;
@@ -80,18 +82,24 @@ module ftrg_reduce #(
                               lane_best_age[lane], lane_best_drift[lane], lane_best_area[lane]};
   end
 
-  // Take the S2 and its flags
+  // Take the S2, its flags and the pile-up operands
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_s2 <= '0;
       search_stale <= 1'b0;
       search_ring_full <= 1'b0;
       search_mult_max <= '0;
+      search_previous_valid <= 1'b0;
+      search_distance <= '0;
+      search_window <= '0;
     end else if (search_end) begin
       search_s2 <= s2_record;
       search_stale <= s2_stale;
       search_ring_full <= ring_full;
       search_mult_max <= mult_max;
+      search_previous_valid <= previous_valid;
+      search_distance <= pileup_distance;
+      search_window <= pileup_window;
     end
   end
 
@@ -115,18 +123,11 @@ module ftrg_reduce #(
     assign pair_best[pair] = best;
   end
 
-  // Test the pile-up window
-  assign pileup_distance = s2_record[23:0] - previous_ts;
-
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pairs_valid <= 1'b0;
-      pileup_veto <= 1'b0;
     end else begin
       pairs_valid <= search_end;
-      if (search_end) begin
-        pileup_veto <= pileup_window != 24'd0 && previous_valid && pileup_distance < pileup_window;
-      end
     end
   end
 
@@ -150,6 +151,7 @@ module ftrg_reduce #(
   end
 
   // Assemble the record
+  assign pileup_veto = search_window != 24'd0 && search_previous_valid && search_distance < search_window;
   assign multiplicity = search_stale ? 11'd0 : total_count;
   assign selected = total_best[VALID] && !search_stale;
   assign mult_veto = multiplicity > search_mult_max;

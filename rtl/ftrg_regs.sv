@@ -85,7 +85,11 @@ module ftrg_regs #(
   logic        apb_level_seen;
   logic        bridge_started;
   logic        copy_request;
+  logic [1:0]  settle;
+  logic        reading;
+  logic [11:2] read_address;
   logic        respond;
+  logic        apply;
   logic        busy;
   logic        perform;
   logic [31:0] register_read_data;
@@ -107,6 +111,12 @@ module ftrg_regs #(
   logic [31:0] s2_count;
   logic [31:0] s2_dropped_count;
   logic [31:0] records_count;
+
+  logic sample_seen;
+  logic s1_seen;
+  logic s2_offer_seen;
+  logic s2_drop_seen;
+  logic record_seen;
 
   // Synchronize the request and the APB reset level
   ftrg_sync #(
@@ -132,7 +142,7 @@ module ftrg_regs #(
   // Copy the request without an access on leaving reset and while the APB
   // side is in reset, so a request cleared by that reset is never performed
   assign copy_request = !bridge_started || apb_level_seen;
-  assign busy = bus_write || bus_read || respond;
+  assign busy = bus_write || bus_read || |settle || respond;
   assign perform = !copy_request && !busy && request_synced != acknowledge_toggle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,6 +151,7 @@ module ftrg_regs #(
       acknowledge_toggle <= 1'b0;
       bus_write <= 1'b0;
       bus_read <= 1'b0;
+      settle <= '0;
       respond <= 1'b0;
     end else begin
       bridge_started <= 1'b1;
@@ -151,7 +162,10 @@ module ftrg_regs #(
       end
       bus_write <= perform && request_write;
       bus_read <= perform && !request_write;
-      respond <= (bus_write || bus_read) && !copy_request;
+      // Wait two cycles for the read data of the input stage
+      settle[0] <= (bus_write || bus_read) && !copy_request;
+      settle[1] <= settle[0] && !copy_request;
+      respond <= settle[1] && !copy_request;
     end
   end
 
@@ -212,6 +226,15 @@ module ftrg_regs #(
   // Take the value from the bus data, which holds until the next access
   assign timestamp_value = bus_write_data[23:0];
 
+  // Register the apply pulse
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply <= 1'b0;
+    end else begin
+      apply <= bus_write && bus_address == APPLY_ADDRESS;
+    end
+  end
+
   // Lane limit shadows
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,7 +282,7 @@ module ftrg_regs #(
       ratio_hi <= '0;
       mult_max <= '0;
       pileup_window <= '0;
-    end else if (bus_write && bus_address == APPLY_ADDRESS) begin
+    end else if (apply) begin
       drift_min <= shadow_drift_min;
       drift_max <= shadow_drift_max;
       s1_width_min <= shadow_s1_width_min;
@@ -273,6 +296,23 @@ module ftrg_regs #(
     end
   end
 
+  // Register the far event pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_seen <= 1'b0;
+      s1_seen <= 1'b0;
+      s2_offer_seen <= 1'b0;
+      s2_drop_seen <= 1'b0;
+      record_seen <= 1'b0;
+    end else begin
+      sample_seen <= sample_tick;
+      s1_seen <= s1_written;
+      s2_offer_seen <= s2_offered;
+      s2_drop_seen <= s2_dropped;
+      record_seen <= record_sent;
+    end
+  end
+
   // Event counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,27 +322,37 @@ module ftrg_regs #(
       s2_dropped_count <= '0;
       records_count <= '0;
     end else begin
-      if (sample_tick) begin
+      if (sample_seen) begin
         samples_count <= samples_count + 32'd1;
       end
-      if (s1_written) begin
+      if (s1_seen) begin
         s1_count <= s1_count + 32'd1;
       end
-      if (s2_offered) begin
+      if (s2_offer_seen) begin
         s2_count <= s2_count + 32'd1;
       end
-      if (s2_dropped) begin
+      if (s2_drop_seen) begin
         s2_dropped_count <= s2_dropped_count + 32'd1;
       end
-      if (record_sent) begin
+      if (record_seen) begin
         records_count <= records_count + 32'd1;
       end
     end
   end
 
-  // Select read data
+  // Select read data from a local address copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_address <= '0;
+    end else begin
+      reading <= bus_read;
+      read_address <= bus_address;
+    end
+  end
+
   always_comb begin
-    case (bus_address)
+    case (read_address)
       ID_ADDRESS:            read_value = {16'h4654, 8'h01, 8'(LANES)};
       CTRL_ADDRESS:          read_value = {31'd0, run_enable};
       STATUS_ADDRESS:        read_value = {9'd0, queue_level, 5'd0, fill_count};
@@ -331,11 +381,14 @@ module ftrg_regs #(
     endcase
   end
 
+  // Hold the read value through the settle cycles, and zero for a write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       register_read_data <= '0;
-    end else begin
-      register_read_data <= bus_read ? read_value : '0;
+    end else if (reading) begin
+      register_read_data <= read_value;
+    end else if (bus_write) begin
+      register_read_data <= '0;
     end
   end
 

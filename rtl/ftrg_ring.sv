@@ -9,33 +9,37 @@ module ftrg_ring #(
   input  logic [63:0]     s1_record,
   input  logic            age_tick,
   input  logic            timestamp_write,
-  input  logic [3:0]      read_request,
   input  logic [3:0]      read_strobe,
   input  logic [3:0][7:0] read_row,
   output logic [3:0]      bank_enable,
   output logic [3:0]      bank_write,
   output logic [3:0][7:0] bank_address,
   output logic [63:0]     bank_write_data,
-  output logic            phase,
   output logic [9:0]      write_pointer,
   output logic [10:0]     fill_count
 );
 
   logic        pending;
-  logic [63:0] pending_record;
+  logic        offered;
   logic        write_go;
   logic        overrun;
+  logic [3:0]  write_bank;
+  logic [7:0]  write_row;
+  logic [63:0] write_data;
   logic [10:0] written_since_tick;
   logic [10:0] fill_next;
   logic [10:0] since_next;
 
+  assign offered = (s1_valid || pending) && !timestamp_write;
+
   // Schedule the write
   if (LANES == 2) begin : alternate
-    // Each lane reads its two banks in alternate cycles. A write waits while
-    // the lane asks for its bank, which is never more than one cycle.
-    assign write_go = pending && !read_request[write_pointer[1:0]];
+    // Each lane reads bank b while the phase equals b[0]. The write is
+    // registered, so a decision in the bank's read turn lands in its idle
+    // turn and no lane waits. Each lane keeps its own copy of the phase, so
+    // that no turn signal crosses the die.
+    (* keep *) logic phase;
 
-    // Alternate the bank turns
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         phase <= 1'b0;
@@ -43,6 +47,8 @@ module ftrg_ring #(
         phase <= ~phase;
       end
     end
+
+    assign write_go = offered && phase == write_pointer[0];
 
     // Check that a read and a write never meet on one bank. The case
     // comparison lets unknown values pass before the reset has settled.
@@ -55,9 +61,8 @@ module ftrg_ring #(
         else $error("ring write and lane read on one bank");
     end
   end else begin : direct
-    // The write takes the bank at once and its lane waits
-    assign write_go = pending;
-    assign phase = 1'b0;
+    // The write takes the bank in the next cycle and its lane waits
+    assign write_go = offered;
   end
 
   // Hold one S1 until its bank is free. A timestamp write empties the ring,
@@ -65,33 +70,47 @@ module ftrg_ring #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      pending_record <= '0;
-    end else if (timestamp_write) begin
-      pending <= 1'b0;
-    end else if (s1_valid) begin
-      pending <= 1'b1;
-      pending_record <= s1_record;
-    end else if (write_go) begin
-      pending <= 1'b0;
+    end else begin
+      pending <= offered && !write_go;
     end
   end
 
-  // Check that the buffer never overflows
-  assign overrun = s1_valid && pending && !write_go;
+  // Check that the buffer never overflows. Regions are at least two samples
+  // apart and the buffer waits at most one cycle.
+  assign overrun = s1_valid && pending;
 
   always @(posedge clk) begin
     assert (overrun !== 1'b1)
       else $error("ring write buffer overrun");
   end
 
-  // Drive the bank ports
-  for (genvar bank = 0; bank < 4; bank++) begin : port
-    assign bank_write[bank] = write_go && write_pointer[1:0] == 2'(bank);
-    assign bank_enable[bank] = bank_write[bank] || read_strobe[bank];
-    assign bank_address[bank] = bank_write[bank] ? write_pointer[9:2] : read_row[bank];
+  // Register the write for the bank ports
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= '0;
+      write_row <= '0;
+      write_data <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        write_bank[bank] <= write_go && write_pointer[1:0] == 2'(bank);
+      end
+      if (write_go) begin
+        write_row <= write_pointer[9:2];
+      end
+      if (s1_valid) begin
+        write_data <= s1_record;
+      end
+    end
   end
 
-  assign bank_write_data = pending_record;
+  // Drive the bank ports
+  for (genvar bank = 0; bank < 4; bank++) begin : port
+    assign bank_write[bank] = write_bank[bank];
+    assign bank_enable[bank] = write_bank[bank] || read_strobe[bank];
+    assign bank_address[bank] = write_bank[bank] ? write_row : read_row[bank];
+  end
+
+  assign bank_write_data = write_data;
 
   // Count writes and age the entries
   assign fill_next = (fill_count[10] || !write_go) ? fill_count : fill_count + 11'd1;

@@ -15,7 +15,7 @@ module ftrg_s2_queue (
   output logic [63:0] s2_record,
   output logic        s2_stale,
   output logic        previous_valid,
-  output logic [23:0] previous_ts,
+  output logic [23:0] pileup_distance,
   output logic [6:0]  level,
   output logic        s2_dropped,
   output logic        overflow
@@ -26,6 +26,8 @@ module ftrg_s2_queue (
   logic        write_now;
   logic        drop_now;
   logic        pop_now;
+  logic [6:0]  level_up;
+  logic [6:0]  level_down;
   logic [6:0]  level_next;
   logic        ram_enable;
   logic [5:0]  ram_address;
@@ -36,17 +38,22 @@ module ftrg_s2_queue (
   logic [6:0]  stale_count;
   logic [6:0]  queued_since_tick;
   logic [6:0]  since_next;
-  logic [6:0]  recent;
+  logic [7:0]  older;
+  logic [7:0]  older_after_pop;
+  logic [6:0]  stale_at_tick;
   logic        head_stale;
   logic [23:0] s2_age;
   logic        dequeued_since_write;
+  logic [23:0] previous_ts;
 
   // Write before read
   assign write_now = offer_valid && !level[6];
   assign drop_now = offer_valid && level[6];
   assign pop_grant = !write_now;
   assign pop_now = pop_read && !write_now;
-  assign level_next = level + 7'(write_now) - 7'(pop_now);
+  assign level_up = level + 7'd1;
+  assign level_down = level - 7'd1;
+  assign level_next = write_now ? level_up : (pop_now ? level_down : level);
   assign ram_enable = write_now || pop_read;
   assign ram_address = write_now ? tail : head;
 
@@ -103,9 +110,21 @@ module ftrg_s2_queue (
   end
 
   // Count stale entries at the head. An S2 queued in the cycle of a toggle
-  // counts as queued before it.
+  // counts as queued before it. At a toggle the entries queued before the
+  // previous one are the level less the recent ones. A write and a pop never
+  // meet in one cycle and a write adds to both counts, so only the pop is
+  // taken into account, and late, as a choice between two differences.
   assign since_next = (queued_since_tick[6] || !write_now) ? queued_since_tick : queued_since_tick + 7'd1;
-  assign recent = since_next < level_next ? since_next : level_next;
+  assign older = {1'b0, level} - {1'b0, queued_since_tick};
+  assign older_after_pop = older - 8'd1;
+
+  always_comb begin
+    if (pop_now) begin
+      stale_at_tick = older_after_pop[7] ? 7'd0 : older_after_pop[6:0];
+    end else begin
+      stale_at_tick = older[7] ? 7'd0 : older[6:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +134,7 @@ module ftrg_s2_queue (
       stale_count <= level_next;
       queued_since_tick <= '0;
     end else if (age_tick) begin
-      stale_count <= level_next - recent;
+      stale_count <= stale_at_tick;
       queued_since_tick <= '0;
     end else begin
       queued_since_tick <= since_next;
@@ -127,7 +146,7 @@ module ftrg_s2_queue (
 
   // Update the stale flag of the dequeued S2 in every cycle, held or not,
   // until the next pop
-  assign head_stale = stale_count != 7'd0 || timestamp_write || (age_tick && level > since_next);
+  assign head_stale = stale_count != 7'd0 || timestamp_write || (age_tick && level > queued_since_tick);
   assign s2_age = timestamp - s2_record[23:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,6 +177,15 @@ module ftrg_s2_queue (
       end else if (timestamp_write) begin
         previous_valid <= 1'b0;
       end
+    end
+  end
+
+  // Subtract here, so that the reduction at the east edge takes a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pileup_distance <= '0;
+    end else begin
+      pileup_distance <= s2_record[23:0] - previous_ts;
     end
   end
 

@@ -1,50 +1,50 @@
 // Search control
 
 module ftrg_search #(
-  parameter int  LANES = 4,
-  localparam int PAIRS = LANES / 2
+  parameter int  LANES    = 4,
+  localparam int CHANNELS = 2
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   enable,
-  input  logic                   scan_enable,
-  input  logic [6:0]             queue_level,
-  input  logic                   pop_grant,
-  output logic                   pop_read,
-  input  logic                   s2_ready,
-  input  logic [47:0]            s2_operand,
-  input  logic [9:0]             write_pointer,
-  input  logic [10:0]            fill_count,
-  input  logic [23:0]            drift_min,
-  input  logic [22:0]            drift_max,
-  input  logic [9:0]             s1_width_min,
-  input  logic [9:0]             s1_width_max,
-  input  logic [23:0]            s1_area_min,
-  input  logic [23:0]            s1_area_max,
-  input  logic [7:0]             ratio_lo,
-  input  logic [7:0]             ratio_hi,
-  input  logic [10:0]            mult_max,
-  input  logic [23:0]            pileup_window,
-  input  logic [LANES-1:0]       lane_finished,
-  input  logic [LANES-1:0]       lane_read_taken,
-  output logic [PAIRS-1:0]       pair_start,
-  output logic [PAIRS-1:0][23:0] pair_s2_ts,
-  output logic [PAIRS-1:0][23:0] pair_s2_area,
-  output logic [PAIRS-1:0][23:0] pair_drift_min,
-  output logic [PAIRS-1:0][22:0] pair_drift_max,
-  output logic [PAIRS-1:0][9:0]  pair_s1_width_min,
-  output logic [PAIRS-1:0][9:0]  pair_s1_width_max,
-  output logic [PAIRS-1:0][23:0] pair_s1_area_min,
-  output logic [PAIRS-1:0][23:0] pair_s1_area_max,
-  output logic [PAIRS-1:0][7:0]  pair_ratio_lo,
-  output logic [PAIRS-1:0][7:0]  pair_ratio_hi,
-  output logic [PAIRS-1:0][9:0]  pair_write_pointer,
-  output logic [PAIRS-1:0][10:0] pair_fill_count,
-  output logic                   search_end,
-  output logic                   ring_full,
-  output logic [10:0]            search_mult_max,
-  output logic [23:0]            search_pileup_window,
-  output logic [15:0]            search_cycles_max
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      enable,
+  input  logic                      scan_enable,
+  input  logic [6:0]                queue_level,
+  input  logic                      pop_grant,
+  output logic                      pop_read,
+  input  logic                      s2_ready,
+  input  logic [47:0]               s2_operand,
+  input  logic [9:0]                write_pointer,
+  input  logic [10:0]               fill_count,
+  input  logic [23:0]               drift_min,
+  input  logic [22:0]               drift_max,
+  input  logic [9:0]                s1_width_min,
+  input  logic [9:0]                s1_width_max,
+  input  logic [23:0]               s1_area_min,
+  input  logic [23:0]               s1_area_max,
+  input  logic [7:0]                ratio_lo,
+  input  logic [7:0]                ratio_hi,
+  input  logic [10:0]               mult_max,
+  input  logic [23:0]               pileup_window,
+  input  logic [LANES-1:0]          lane_finished,
+  input  logic [LANES-1:0]          lane_read_taken,
+  output logic [CHANNELS-1:0]       channel_start,
+  output logic [CHANNELS-1:0][23:0] channel_s2_ts,
+  output logic [CHANNELS-1:0][23:0] channel_s2_area,
+  output logic [CHANNELS-1:0][23:0] channel_drift_min,
+  output logic [CHANNELS-1:0][22:0] channel_drift_max,
+  output logic [CHANNELS-1:0][9:0]  channel_s1_width_min,
+  output logic [CHANNELS-1:0][9:0]  channel_s1_width_max,
+  output logic [CHANNELS-1:0][23:0] channel_s1_area_min,
+  output logic [CHANNELS-1:0][23:0] channel_s1_area_max,
+  output logic [CHANNELS-1:0][7:0]  channel_ratio_lo,
+  output logic [CHANNELS-1:0][7:0]  channel_ratio_hi,
+  output logic [CHANNELS-1:0][9:0]  channel_write_pointer,
+  output logic [CHANNELS-1:0][10:0] channel_fill_count,
+  output logic                      search_end,
+  output logic                      ring_full,
+  output logic [10:0]               search_mult_max,
+  output logic [23:0]               search_pileup_window,
+  output logic [15:0]               search_cycles_max
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -54,9 +54,10 @@ module ftrg_search #(
 
   logic gated_clk;
 
-  logic [1:0] state;
-  logic       pop_request;
-  logic       load;
+  logic [1:0]          state;
+  logic                pop_request;
+  logic                load;
+  logic [CHANNELS-1:0] channel_take;
 
   logic        any_read;
   logic        counting;
@@ -102,7 +103,7 @@ module ftrg_search #(
           end
         end
         RUN: begin
-          if (!pair_start[0] && &lane_finished) begin
+          if (!channel_take[0] && !channel_start[0] && &lane_finished) begin
             search_end <= 1'b1;
             state <= IDLE;
           end
@@ -111,9 +112,13 @@ module ftrg_search #(
     end
   end
 
-  // Load one operand register for each lane pair. The copies are kept apart
-  // in synthesis, because each pair sits beside its own banks.
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : operand
+  // Load one operand register for each channel (banks 0 and 1, banks 2 and
+  // 3), which holds a lane pair with four lanes and one lane with two. The
+  // copies are kept apart in synthesis, so that each sits beside its lanes.
+  // Each copy registers the load first, because the load enables some two
+  // hundred flops.
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : operand
+    (* keep *) logic        take;
     (* keep *) logic        start;
     (* keep *) logic [23:0] s2_ts;
     (* keep *) logic [23:0] s2_area;
@@ -130,6 +135,7 @@ module ftrg_search #(
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
+        take <= 1'b0;
         start <= 1'b0;
         s2_ts <= '0;
         s2_area <= '0;
@@ -144,8 +150,9 @@ module ftrg_search #(
         pointer <= '0;
         fill <= '0;
       end else begin
-        start <= load;
-        if (load) begin
+        take <= load;
+        start <= take;
+        if (take) begin
           s2_ts <= s2_operand[23:0];
           s2_area <= s2_operand[47:24];
           window_min <= drift_min;
@@ -162,19 +169,20 @@ module ftrg_search #(
       end
     end
 
-    assign pair_start[pair] = start;
-    assign pair_s2_ts[pair] = s2_ts;
-    assign pair_s2_area[pair] = s2_area;
-    assign pair_drift_min[pair] = window_min;
-    assign pair_drift_max[pair] = window_max;
-    assign pair_s1_width_min[pair] = width_min;
-    assign pair_s1_width_max[pair] = width_max;
-    assign pair_s1_area_min[pair] = area_min;
-    assign pair_s1_area_max[pair] = area_max;
-    assign pair_ratio_lo[pair] = low_ratio;
-    assign pair_ratio_hi[pair] = high_ratio;
-    assign pair_write_pointer[pair] = pointer;
-    assign pair_fill_count[pair] = fill;
+    assign channel_take[channel] = take;
+    assign channel_start[channel] = start;
+    assign channel_s2_ts[channel] = s2_ts;
+    assign channel_s2_area[channel] = s2_area;
+    assign channel_drift_min[channel] = window_min;
+    assign channel_drift_max[channel] = window_max;
+    assign channel_s1_width_min[channel] = width_min;
+    assign channel_s1_width_max[channel] = width_max;
+    assign channel_s1_area_min[channel] = area_min;
+    assign channel_s1_area_max[channel] = area_max;
+    assign channel_ratio_lo[channel] = low_ratio;
+    assign channel_ratio_hi[channel] = high_ratio;
+    assign channel_write_pointer[channel] = pointer;
+    assign channel_fill_count[channel] = fill;
   end
 
   // Take the limits of the reduction
@@ -183,7 +191,7 @@ module ftrg_search #(
       ring_full <= 1'b0;
       search_mult_max <= '0;
       search_pileup_window <= '0;
-    end else if (load) begin
+    end else if (channel_take[0]) begin
       ring_full <= fill_count[10];
       search_mult_max <= mult_max;
       search_pileup_window <= pileup_window;
@@ -203,7 +211,7 @@ module ftrg_search #(
       search_cycles_max <= '0;
     end else begin
       any_read <= |lane_read_taken;
-      if (pair_start[0]) begin
+      if (channel_start[0]) begin
         counting <= 1'b0;
         elapsed <= '0;
         span <= '0;

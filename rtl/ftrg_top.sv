@@ -27,6 +27,7 @@ module ftrg_top #(
 );
 
   localparam int PAIRS = LANES / 2;
+  localparam int CHANNELS = 2;
   localparam int BANKS = 4 / LANES;
   localparam int COUNT_WIDTH = (LANES == 2) ? 10 : 9;
 
@@ -88,7 +89,6 @@ module ftrg_top #(
   logic [63:0]  s2_offer;
 
   // Ring and banks
-  logic [3:0]       read_request;
   logic [3:0]       read_strobe;
   logic [3:0][7:0]  read_row;
   logic [3:0]       bank_enable;
@@ -96,7 +96,6 @@ module ftrg_top #(
   logic [3:0][7:0]  bank_address;
   logic [63:0]      bank_write_data;
   logic [3:0][63:0] bank_read_data;
-  logic             phase;
   logic [9:0]       write_pointer;
   logic [10:0]      fill_count;
 
@@ -107,7 +106,7 @@ module ftrg_top #(
   logic [63:0] s2_record;
   logic        s2_stale;
   logic        previous_valid;
-  logic [23:0] previous_ts;
+  logic [23:0] pileup_distance;
   logic [6:0]  queue_level;
   logic        s2_dropped;
   logic        overflow;
@@ -117,19 +116,19 @@ module ftrg_top #(
   logic [PAIRS-1:0]                  lane_enable;
   logic                              search_enable;
   logic                              reduce_enable;
-  logic [PAIRS-1:0]                  pair_start;
-  logic [PAIRS-1:0][23:0]            pair_s2_ts;
-  logic [PAIRS-1:0][23:0]            pair_s2_area;
-  logic [PAIRS-1:0][23:0]            pair_drift_min;
-  logic [PAIRS-1:0][22:0]            pair_drift_max;
-  logic [PAIRS-1:0][9:0]             pair_s1_width_min;
-  logic [PAIRS-1:0][9:0]             pair_s1_width_max;
-  logic [PAIRS-1:0][23:0]            pair_s1_area_min;
-  logic [PAIRS-1:0][23:0]            pair_s1_area_max;
-  logic [PAIRS-1:0][7:0]             pair_ratio_lo;
-  logic [PAIRS-1:0][7:0]             pair_ratio_hi;
-  logic [PAIRS-1:0][9:0]             pair_write_pointer;
-  logic [PAIRS-1:0][10:0]            pair_fill_count;
+  logic [CHANNELS-1:0]               channel_start;
+  logic [CHANNELS-1:0][23:0]         channel_s2_ts;
+  logic [CHANNELS-1:0][23:0]         channel_s2_area;
+  logic [CHANNELS-1:0][23:0]         channel_drift_min;
+  logic [CHANNELS-1:0][22:0]         channel_drift_max;
+  logic [CHANNELS-1:0][9:0]          channel_s1_width_min;
+  logic [CHANNELS-1:0][9:0]          channel_s1_width_max;
+  logic [CHANNELS-1:0][23:0]         channel_s1_area_min;
+  logic [CHANNELS-1:0][23:0]         channel_s1_area_max;
+  logic [CHANNELS-1:0][7:0]          channel_ratio_lo;
+  logic [CHANNELS-1:0][7:0]          channel_ratio_hi;
+  logic [CHANNELS-1:0][9:0]          channel_write_pointer;
+  logic [CHANNELS-1:0][10:0]         channel_fill_count;
   logic                              search_end;
   logic                              ring_full;
   logic [10:0]                       search_mult_max;
@@ -254,14 +253,12 @@ module ftrg_top #(
     .s1_record       (s1_record),
     .age_tick        (age_tick),
     .timestamp_write (timestamp_write),
-    .read_request    (read_request),
     .read_strobe     (read_strobe),
     .read_row        (read_row),
     .bank_enable     (bank_enable),
     .bank_write      (bank_write),
     .bank_address    (bank_address),
     .bank_write_data (bank_write_data),
-    .phase           (phase),
     .write_pointer   (write_pointer),
     .fill_count      (fill_count)
   );
@@ -293,7 +290,7 @@ module ftrg_top #(
     .s2_record       (s2_record),
     .s2_stale        (s2_stale),
     .previous_valid  (previous_valid),
-    .previous_ts     (previous_ts),
+    .pileup_distance (pileup_distance),
     .level           (queue_level),
     .s2_dropped      (s2_dropped),
     .overflow        (overflow)
@@ -303,47 +300,47 @@ module ftrg_top #(
   ftrg_search #(
     .LANES (LANES)
   ) u_search (
-    .clk                  (clk),
-    .rst_n                (core_rst_n),
-    .enable               (search_enable),
-    .scan_enable          (scan_en),
-    .queue_level          (queue_level),
-    .pop_grant            (pop_grant),
-    .pop_read             (pop_read),
-    .s2_ready             (s2_ready),
-    .s2_operand           (s2_record[47:0]),
-    .write_pointer        (write_pointer),
-    .fill_count           (fill_count),
-    .drift_min            (drift_min),
-    .drift_max            (drift_max),
-    .s1_width_min         (s1_width_min),
-    .s1_width_max         (s1_width_max),
-    .s1_area_min          (s1_area_min),
-    .s1_area_max          (s1_area_max),
-    .ratio_lo             (ratio_lo),
-    .ratio_hi             (ratio_hi),
-    .mult_max             (mult_max),
-    .pileup_window        (pileup_window),
-    .lane_finished        (lane_finished),
-    .lane_read_taken      (lane_read_taken),
-    .pair_start           (pair_start),
-    .pair_s2_ts           (pair_s2_ts),
-    .pair_s2_area         (pair_s2_area),
-    .pair_drift_min       (pair_drift_min),
-    .pair_drift_max       (pair_drift_max),
-    .pair_s1_width_min    (pair_s1_width_min),
-    .pair_s1_width_max    (pair_s1_width_max),
-    .pair_s1_area_min     (pair_s1_area_min),
-    .pair_s1_area_max     (pair_s1_area_max),
-    .pair_ratio_lo        (pair_ratio_lo),
-    .pair_ratio_hi        (pair_ratio_hi),
-    .pair_write_pointer   (pair_write_pointer),
-    .pair_fill_count      (pair_fill_count),
-    .search_end           (search_end),
-    .ring_full            (ring_full),
-    .search_mult_max      (search_mult_max),
-    .search_pileup_window (search_pileup_window),
-    .search_cycles_max    (search_cycles_max)
+    .clk                   (clk),
+    .rst_n                 (core_rst_n),
+    .enable                (search_enable),
+    .scan_enable           (scan_en),
+    .queue_level           (queue_level),
+    .pop_grant             (pop_grant),
+    .pop_read              (pop_read),
+    .s2_ready              (s2_ready),
+    .s2_operand            (s2_record[47:0]),
+    .write_pointer         (write_pointer),
+    .fill_count            (fill_count),
+    .drift_min             (drift_min),
+    .drift_max             (drift_max),
+    .s1_width_min          (s1_width_min),
+    .s1_width_max          (s1_width_max),
+    .s1_area_min           (s1_area_min),
+    .s1_area_max           (s1_area_max),
+    .ratio_lo              (ratio_lo),
+    .ratio_hi              (ratio_hi),
+    .mult_max              (mult_max),
+    .pileup_window         (pileup_window),
+    .lane_finished         (lane_finished),
+    .lane_read_taken       (lane_read_taken),
+    .channel_start         (channel_start),
+    .channel_s2_ts         (channel_s2_ts),
+    .channel_s2_area       (channel_s2_area),
+    .channel_drift_min     (channel_drift_min),
+    .channel_drift_max     (channel_drift_max),
+    .channel_s1_width_min  (channel_s1_width_min),
+    .channel_s1_width_max  (channel_s1_width_max),
+    .channel_s1_area_min   (channel_s1_area_min),
+    .channel_s1_area_max   (channel_s1_area_max),
+    .channel_ratio_lo      (channel_ratio_lo),
+    .channel_ratio_hi      (channel_ratio_hi),
+    .channel_write_pointer (channel_write_pointer),
+    .channel_fill_count    (channel_fill_count),
+    .search_end            (search_end),
+    .ring_full             (ring_full),
+    .search_mult_max       (search_mult_max),
+    .search_pileup_window  (search_pileup_window),
+    .search_cycles_max     (search_cycles_max)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
@@ -355,22 +352,20 @@ module ftrg_top #(
       .rst_n          (core_rst_n),
       .enable         (lane_enable[lane / 2]),
       .scan_enable    (scan_en),
-      .start          (pair_start[lane / 2]),
-      .s2_ts          (pair_s2_ts[lane / 2]),
-      .s2_area        (pair_s2_area[lane / 2]),
-      .drift_min      (pair_drift_min[lane / 2]),
-      .drift_max      (pair_drift_max[lane / 2]),
-      .s1_width_min   (pair_s1_width_min[lane / 2]),
-      .s1_width_max   (pair_s1_width_max[lane / 2]),
-      .s1_area_min    (pair_s1_area_min[lane / 2]),
-      .s1_area_max    (pair_s1_area_max[lane / 2]),
-      .ratio_lo       (pair_ratio_lo[lane / 2]),
-      .ratio_hi       (pair_ratio_hi[lane / 2]),
-      .write_pointer  (pair_write_pointer[lane / 2]),
-      .fill_count     (pair_fill_count[lane / 2]),
-      .phase          (phase),
+      .start          (channel_start[lane / (LANES / 2)]),
+      .s2_ts          (channel_s2_ts[lane / (LANES / 2)]),
+      .s2_area        (channel_s2_area[lane / (LANES / 2)]),
+      .drift_min      (channel_drift_min[lane / (LANES / 2)]),
+      .drift_max      (channel_drift_max[lane / (LANES / 2)]),
+      .s1_width_min   (channel_s1_width_min[lane / (LANES / 2)]),
+      .s1_width_max   (channel_s1_width_max[lane / (LANES / 2)]),
+      .s1_area_min    (channel_s1_area_min[lane / (LANES / 2)]),
+      .s1_area_max    (channel_s1_area_max[lane / (LANES / 2)]),
+      .ratio_lo       (channel_ratio_lo[lane / (LANES / 2)]),
+      .ratio_hi       (channel_ratio_hi[lane / (LANES / 2)]),
+      .write_pointer  (channel_write_pointer[lane / (LANES / 2)]),
+      .fill_count     (channel_fill_count[lane / (LANES / 2)]),
       .port_busy      (bank_write[lane * BANKS +: BANKS]),
-      .read_request   (read_request[lane * BANKS +: BANKS]),
       .read_strobe    (read_strobe[lane * BANKS +: BANKS]),
       .read_row       (read_row[lane * BANKS +: BANKS]),
       .read_data      (bank_read_data[lane * BANKS +: BANKS]),
@@ -405,7 +400,7 @@ module ftrg_top #(
     .s2_record           (s2_record[60:0]),
     .s2_stale            (s2_stale),
     .previous_valid      (previous_valid),
-    .previous_ts         (previous_ts),
+    .pileup_distance     (pileup_distance),
     .ring_full           (ring_full),
     .mult_max            (search_mult_max),
     .pileup_window       (search_pileup_window),
