@@ -166,7 +166,8 @@ requests                                         outcome
 ================================================ ==================================================
 ring write and lane read on one bank, four lanes the write takes the port; that lane waits one cycle
 ring write and lane read on one bank, two lanes  the write waits in a one-word buffer for the bank's
-                                                 idle alternate cycle; the lane never waits
+                                                 idle turn, at most one cycle; if a hold ends then,
+                                                 the write takes the port and that lane waits
 queue write and queue read                       the write takes the port; the read goes next cycle
 queue full, S2 arrives, read pending             the S2 is dropped without a port access; the read
                                                  goes ahead

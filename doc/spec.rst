@@ -220,9 +220,14 @@ is not held. A write during a hold therefore replaces a row that the lane still 
 and that row too holds an S1 newer than the S2. The S1s lost to a search are thus
 exactly the oldest entries replaced before their lane reached them.
 
-With two lanes, each lane reads its two banks in alternate cycles, and a search takes
-512 cycles. A ring write waits in a one-word buffer for its bank's idle alternate
-cycle, so no lane ever waits.
+With two lanes, each lane reads its two banks in alternate enabled cycles, and a search
+takes 512 cycles when it is not held. The alternation steps only in enabled cycles, so
+the banks share the enabled cycles whatever the pattern of holds, and a ready that
+toggles in every cycle slows a search but never stops one bank. A ring write waits in
+a one-word buffer for its bank's idle turn. Through a hold that turn is not known one
+cycle ahead, so the write waits at most one cycle and then takes the port. If the hold
+ends in that cycle and the lane has its turn on that bank, the lane waits and the turn
+counts as a port cycle, as with four lanes.
 
 A read of a bank is made only in a cycle in which the lane's enable is high (MEN =
 request AND enable). The lane's capture register sits at the bank's ``DOUT`` pins,
@@ -407,7 +412,7 @@ APB                             input and output delay 45% of 25 ns
 shift mode                      40 ns on both clocks, 3% setup uncertainty, every port at 45%
 SRAM ``DOUT``                   capture register at the pin: 0.75 to 0.85 ns for wire and skew
 strobe and ready_q copies       one cycle to the unit's clock-gate enables, at most 1.2 mm
-S2 operand                      queue read register, an operand register for each lane pair
+S2 operand                      queue read register, an operand register for each channel
 =============================== ==============================================================
 
 The single-port macros give ``DOUT`` 5.15 to 5.46 ns after the clock at the slow corner,

@@ -128,9 +128,11 @@ module ftrg_lane #(
 
   // Select the bank of this cycle
   if (BANKS == 2) begin : two_banks
-    // Bank b is read while the phase equals b[0]. The ring writes a bank only
-    // in its other turn, so the lane never waits for the port. The phase is
-    // this lane's own copy of the ring's.
+    // Bank b is read while the phase equals b[0]. The phase steps only in
+    // enabled cycles, so the two banks share the enabled cycles whatever the
+    // hold pattern. The ring keeps a copy of the phase and writes a bank in
+    // its other turn. Only a write that ends a long hold can meet a read, and
+    // then the lane waits.
     (* keep *) logic phase;
     logic read_bank;
     logic capture_bank;
@@ -138,13 +140,13 @@ module ftrg_lane #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         phase <= 1'b0;
-      end else begin
+      end else if (enable) begin
         phase <= ~phase;
       end
     end
 
     assign turn = {phase, ~phase};
-    assign port_wait = '0;
+    assign port_wait = port_busy;
     assign current_age = phase ? bank_age[1] : bank_age[0];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -9,6 +9,7 @@ module ftrg_ring #(
   input  logic [63:0]     s1_record,
   input  logic            age_tick,
   input  logic            timestamp_write,
+  input  logic            lane_enable,
   input  logic [3:0]      read_strobe,
   input  logic [3:0][7:0] read_row,
   output logic [3:0]      bank_enable,
@@ -34,32 +35,26 @@ module ftrg_ring #(
 
   // Schedule the write
   if (LANES == 2) begin : alternate
-    // Each lane reads bank b while the phase equals b[0]. The write is
-    // registered, so a decision in the bank's read turn lands in its idle
-    // turn and no lane waits. Each lane keeps its own copy of the phase, so
-    // that no turn signal crosses the die.
+    // Each lane reads bank b in its enabled cycles while the phase equals
+    // b[0], and the phase steps only in enabled cycles, so a hold pattern can
+    // never starve one bank. This copy follows the lanes' phase from the same
+    // enable. The registered write lands in the turn after the decision, whose
+    // phase is already known, so it goes to the bank that is not read then.
     (* keep *) logic phase;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         phase <= 1'b0;
-      end else begin
+      end else if (lane_enable) begin
         phase <= ~phase;
       end
     end
 
-    assign write_go = offered && phase == write_pointer[0];
-
-    // Check that a read and a write never meet on one bank. The case
-    // comparison lets unknown values pass before the reset has settled.
-    logic collision;
-
-    assign collision = |(read_strobe & bank_write);
-
-    always @(posedge clk) begin
-      assert (collision !== 1'b1)
-        else $error("ring write and lane read on one bank");
-    end
+    // Write at the latest one cycle late. Through a long hold the phase stays
+    // on the bank's turn, and ring writes must not wait for ready_q. If the
+    // hold ends in that cycle the write takes the port and the lane waits, as
+    // with four lanes.
+    assign write_go = offered && ((phase ^ lane_enable) != write_pointer[0] || pending);
   end else begin : direct
     // The write takes the bank in the next cycle and its lane waits
     assign write_go = offered;

@@ -253,6 +253,7 @@ module ftrg_top #(
     .s1_record       (s1_record),
     .age_tick        (age_tick),
     .timestamp_write (timestamp_write),
+    .lane_enable     (lane_enable[0]),
     .read_strobe     (read_strobe),
     .read_row        (read_row),
     .bank_enable     (bank_enable),
