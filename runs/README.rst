@@ -8,4 +8,6 @@ named in its record.
 run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overflow DRC   area
 ==== ============================ ========== ========= ========= ========= ======== ===== ============
 01   synthesis, LANES 4 and 2     64b3e5f    n/a       n/a       n/a       n/a      n/a   38,683 and 30,199 logic cells
+02   detailed placement           69ee580    -0.800    -18.692   +0.115    n/a      n/a   30,199 logic cells
+03   detailed placement           ddd22cf    +0.210    0.000     +0.080    n/a      n/a   745,383 um2 cells
 ==== ============================ ========== ========= ========= ========= ======== ===== ============
