@@ -101,3 +101,25 @@ clean-flow:
 # ---------------------------------------------------------------------------------------------------
 # Other targets
 # ---------------------------------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CONFIG = signoff/ftrg.toml
+
+.PHONY: ci ci-function ci-early ci-reset
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_ci/function
+
+# Constraints and placement rules on the globally placed database
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_global_place.odb -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_ci/early
+
+# Known control outputs after both resets, in four-state simulation
+ci-reset:
+	tb/run_reset_xcheck.sh
+
+ci: ci-function ci-early ci-reset
+	@echo "ci: all checks passed"

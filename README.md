@@ -1,0 +1,86 @@
+# Filefish-TRG
+
+Filefish-TRG is the S1/S2 pairing trigger core of a xenon TPC trigger ASIC. It sums 32
+digitizer streams at up to 100 MS/s, finds S1 and S2 pulses in the summed waveform,
+keeps the last 1,024 S1s in a ring of four SRAM banks and, for every S2, searches the
+ring for S1s within the drift window. Each search ends in one 128-bit trigger record
+for the event builder. The block is hardened flat on IHP SG13G2 at 140 MHz with six
+kit SRAMs and is configured over APB3.
+
+![Placed design (run 03): macros dark grey, cells coloured by unit](runs/03_placement.png)
+
+The design is **not signed off**. The RTL, the testbench and the flow through detailed
+placement are complete at full size; clock trees, routing, GDS and the full sign-off
+run are open (see below).
+
+## Targets and results
+
+Figures name the run that made them (records in `runs/`) and the commit of the
+sources it ran on.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| core clock, slow corner, placed | 7.14 ns, WNS -0.36 ns or better before the tree | WNS +0.210 ns, TNS 0 (ideal clocks) | run 03, `ddd22cf` |
+| hold, slow and fast, placed | met | +0.080 ns slow, +0.049 ns fast (ideal clocks) | run 03, `ddd22cf` |
+| throughput | 1 sample set per strobe at 100 MS/s | 1.0 per strobe, 100.05 MS/s | bench `test=workload`, `ddd22cf` |
+| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | bench `test=workload`, `ddd22cf` |
+| size | about 31,000 cells at the first synthesis | 30,199 logic cells (`LANES` = 2; 38,683 with 4) | run 01, `64b3e5f` |
+| placed size | recorded | 34,694 logic cells synthesized, 745,383 um2 placed | run 03, `ddd22cf` |
+| utilization | 53% routed (52 to 54%) | 55.2% placed, core still at the plan's size | run 03, `ddd22cf` |
+| outline | 1.6:1, west and east edges long | 1.6:1 from the floorplan script | run 03 |
+| static IR drop | 3% per rail | not measured | open |
+| sign-off | SIGNOFF PASS | not run in full | open |
+
+## What is closed and what is open
+
+Closed:
+
+- Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and the review table
+  (`doc/design_review.rst`).
+- Bit-exact reference model and case generator (`model/`), generated cases
+  (`tests/cases/`).
+- Full-size RTL (`rtl/`), with `LANES` set from the first synthesis.
+- Self-checking testbench (`tb/ftrg_tb.sv`), twelve runs in about 6 s, passing on the
+  RTL. Coverage and both mutant bars pass (`signoff run ... --only
+  bench,coverage,mutants`); the survivors and why they survive are listed in
+  `doc/verification.rst`.
+- Four-state reset check (`tb/run_reset_xcheck.sh`, Icarus).
+- Constraints for the `func` and `shift` modes (`flow/ftrg_func.sdc`,
+  `flow/ftrg_shift.sdc`) and the flow through detailed placement, with the floorplan and
+  scan target check (`flow/check_floorplan.tcl`).
+
+Open:
+
+- Clock trees, routing, fill, GDS, hand-off views and the full sign-off run.
+- The outline is not fixed yet: the core is still sized for the plan's 690,000 um2 of
+  cells, so placed utilization is 55.2%.
+- RTL freeze.
+- The literal R3 case (an S1 and an S2 2^24 + 5,000 samples apart) and the age-based
+  stale rule need 2^23 to 2^24 samples and are not run; see `doc/verification.rst`.
+
+## Using the repository
+
+The tools are those of the machine: `signoff` (the project's sign-off command, which
+judges every result and is required), Yosys with `read_slang`, OpenROAD, Verilator,
+Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT` and the
+flow's platform files in `$FLOW_HOME`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with the floorplan check, `signoff run --early` on the placed database, and the four-state reset check |
+| `make place` | synthesis to detailed placement in `build/flow/`, then the floorplan check |
+| `make count` | logic cells of the first synthesis for both `LANES` values |
+| `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
+
+`build/` holds every result and can be deleted; one `make` rebuilds it from the
+committed files. A stage reruns only when the content of its inputs changes.
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/cases/` | testbench, reset check and generated cases |
+| `model/` | reference model and case generator |
+| `flow/` | Yosys and OpenROAD stage scripts, SDCs, floorplan check |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, review table, verification plan |
+| `runs/` | run table and records |
