@@ -105,7 +105,7 @@ clean-flow:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CONFIG = signoff/ftrg.toml
 
-.PHONY: ci ci-function ci-early ci-reset
+.PHONY: ci ci-function ci-early ci-reset check-reset-domains
 
 # Bench, coverage and mutants on the RTL
 ci-function:
@@ -117,9 +117,18 @@ ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_global_place.odb -j $(SIGNOFF_JOBS) \
 	  --out build/signoff_ci/early
 
+# Reset domains of the synthesized netlist: no register is cleared by the other domain's reset, and
+# every path from a reset-cleared register into the other domain ends on a synchronizer
+check-reset-domains: synth
+	@mkdir -p $(FLOW_DIR)/logs
+	@CHECK_NETLIST=$(FLOW_DIR)/1_synth.v $(OPENROAD) flow/check_reset_domains.tcl \
+	  > $(FLOW_DIR)/logs/check_reset_domains.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|checking|crossing|reset domains)' $(FLOW_DIR)/logs/check_reset_domains.log; \
+	  exit $$status
+
 # Known control outputs after both resets, in four-state simulation
 ci-reset:
 	tb/run_reset_xcheck.sh
 
-ci: ci-function ci-early ci-reset
+ci: ci-function ci-early check-reset-domains ci-reset
 	@echo "ci: all checks passed"
