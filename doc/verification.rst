@@ -68,18 +68,18 @@ Timing independence
 
 Because the block's latencies are not specified, every expected value must hold for
 any plausible timing. The generator assumes the bounds below and refuses a case whose
-outcome could change inside them. Unheld cycles are those in which ``eb_ready`` was high
-one and two cycles before.
+outcome could change inside them. The search and output bounds are counted in enabled
+cycles. A cycle counts as one when ``eb_ready`` was high one and two cycles before, and as
+half when it was high in only one of them, so the count stays within half a cycle of the
+true number whichever of the two cycles the ready_q copies follow.
 
 ======================================================= ==================================
 quantity                                                bound assumed
 ======================================================= ==================================
 strobe of a sample to its effect at the peak finders    32 samples, then 16 cycles
-S2 in the queue to the start of its search, when idle   24 unheld cycles, where a cycle with
-                                                        ``eb_ready`` high in only one of the
-                                                        two cycles before counts as half
-one search                                              256 to 544 unheld cycles
-end of a search to the record on the port               20 unheld cycles
+S2 in the queue to the start of its search, when idle   24 enabled cycles
+one search                                              256 to 544 enabled cycles
+end of a search to the record on the port               20 enabled cycles
 one APB access, including the bridge                    64 cycles (the bench fails a longer one)
 ======================================================= ==================================
 
@@ -101,52 +101,61 @@ The checks are these:
 * A core reset ends a segment of expected records. The records of a segment may stop at
   any point after those that are certain to have left before the reset, and the model
   restarts from reset values after it.
+* A record that is due by a stated cycle must leave by then at the latest timing above,
+  with 100 cycles to spare.
+* An expected ``SEARCH_CYCLES`` of 65,535 needs a hold of at least 65,600 cycles that
+  starts at least 40 cycles after the latest start of a search and 40 cycles before its
+  earliest end.
 
 Runs
 ----
 
 All twelve runs are listed in the ``bench`` entry of ``design.json``. Times are wall
 times on the RTL with two lanes (Verilator, one thread), and records is the number
-checked. Together the runs take 4.4 s one after another, and about 6 s of run time
+checked. Together the runs take 3.2 s one after another, and about 8 s of run time
 under ``signoff``.
 
 ============ ====== ======== ============= ==========================================================================
 run          time   records  findings      what it covers
 ============ ====== ======== ============= ==========================================================================
-workload     0.2 s  29       R4, R17, R21  30,000 samples at five strobes in seven cycles with noise, three masked
+workload     0.3 s  29       R4, R17, R21  30,000 samples at five strobes in seven cycles with noise, three masked
                                            streams with junk data and non-zero pedestals, 73 S1s and 70 S2 regions,
                                            pile-up and multiplicity vetoes, 19 searches with an S1 written inside.
                                            It prints the figures.
-apb          0.5 s  10       R12, R19      Reset value and all-ones, pattern and zero write-back of every register,
+apb          0.4 s  10       R12, R19      Reset value and all-ones, pattern and zero write-back of every register,
                                            unmapped addresses, read-only registers and ``APPLY``, distinct values
                                            in every register read back together, junk on ``pwdata`` during
                                            reads. Pedestal and mask writes inside an S2, every lane limit
                                            written without ``APPLY`` to a value that alone would change the next
                                            record, ``APPLY`` while a search is held, nothing sent with
                                            ``run_enable`` at 0, width writes between strobes.
-core_reset   0.5 s  12       R8, R13       ``rst_n`` in the middle of a search with strobes during it, accesses
+core_reset   0.3 s  12       R8, R13       ``rst_n`` in the middle of a search with strobes during it, accesses
                                            during it (``pslverr``, no effect), configuration and counters
                                            cleared, a write in the first cycle after a core reset. A last core
                                            reset released under a strobe in every cycle, then ``SAMPLES`` against
                                            ``TIMESTAMP``.
-apb_reset    0.4 s  8        R8, R20       ``presetn`` in mid-traffic with no effect on the records, an access in
+apb_reset    0.2 s  8        R8, R20       ``presetn`` in mid-traffic with no effect on the records, an access in
                                            the first cycle after it, an access phase held through it and answered
                                            afterwards. The last access before that reset is a ``TIMESTAMP`` write
                                            that leaves both toggles at 1, so that a core that took the cleared
                                            request as new would renumber the stream again. At the end, an APB
                                            read and write with ``test_mode`` high and the resets taken from the
                                            ports, then both resets.
-reset_sweep  0.9 s  10       R8, R13       Both resets at 100 ns from a random state (random strobes and
+reset_sweep  0.5 s  10       R8, R13       Both resets at 100 ns from a random state (random strobes and
                                            ``eb_ready``), alone and together. Each reset in each ``clk`` cycle of a
                                            bridge write over about 340 ns (48 offsets each), with the register read
                                            back whole old or whole new. A core reset in each of 56 cycles around
                                            the start of a search, each followed by ``SEARCH_CYCLES`` reading zero.
-backpressure 0.3 s  13       R1, R2        ``eb_ready`` low for 1 to 300 cycles, toggled every cycle and random, at
+backpressure 0.5 s  20       R1, R2, R4    ``eb_ready`` low for 1 to 300 cycles, toggled every cycle and random, at
                                            any row of a search and at the dequeue. Counts of S1s, S2s and records
                                            against the model. An S2 queued and dequeued while ``eb_ready`` toggles
                                            in every cycle, with new lane limits applied after the latest start of
-                                           its search, so that its record must keep the old limits.
-overflow     0.4 s  89       R18           68 S2s with the builder held: 64 queued and 4 dropped, ``S2_DROPPED``,
+                                           its search, so that its record must keep the old limits. Two searches
+                                           that run wholly under a toggling ``eb_ready``, with a deadline for each
+                                           record. Three searches held for long stretches while an S1 is written
+                                           every second sample. A search held for 70,000 cycles, then
+                                           ``SEARCH_CYCLES`` at 65,535 before and after a shorter search.
+overflow     0.3 s  89       R18           68 S2s with the builder held: 64 queued and 4 dropped, ``S2_DROPPED``,
                                            queue level 64 in ``STATUS``, the overflow flag on the first record
                                            only. Then 24 S2s that reach the queue while it drains, so that queue
                                            writes and reads meet.
@@ -155,22 +164,24 @@ ring         0.1 s  12       R4, R15       A search with 700 valid S1s, which ne
                                            ``APPLY`` in the middle of that search of limits that would each reject
                                            the oldest S1s. Then ten searches each with an S1 written in every
                                            second cycle, and ``SEARCH_CYCLES`` at the full-search length.
-filter       0.4 s  20       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
+filter       0.2 s  20       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
                                            256, each after noise left in the delay line, a rewrite of the same
                                            width, and S2s whose edges fall in heavy noise. Six S1s at ratio 2/256
                                            whose last sample has ``narrow`` exactly on the level, with the
                                            product's fraction at 226/256 to 254/256, counted through a width
                                            window of exactly 129.
-saturation   0.5 s  18       R9, R16       The tie of R9 (1,026 S1s, #3 and #1,020 saturated, the younger wins), S2
+saturation   0.3 s  18       R9, R16       The tie of R9 (1,026 S1s, #3 and #1,020 saturated, the younger wins), S2
                                            width and area saturation, an S1 longer than 1,023 samples, S2s with
                                            negative area. S1 areas just above each power of two from 2^20 to
                                            2^31 after the ratio product, and S1 areas on and one off both
                                            area-ratio bounds of seven S2s, four of each so that every lane tests
                                            them. S1s on and one off each edge of the area, width and drift
                                            windows.
-wrap         0.1 s  6        R3            A timestamp write that makes three queued S2s stale, an S2 that pairs
-                                           with S1s and takes the pile-up veto across the 2^24 wrap, an S1 at
-                                           0x000100 and an S2 about 5,000 samples later behind a timestamp write.
+wrap         0.1 s  23       R3            Twenty queued S2s made stale by a timestamp write that moves the count
+                                           forward by less than 2^23, so that no S2 is stale by its age. An S2
+                                           that pairs with S1s and takes the pile-up veto across the 2^24 wrap, an
+                                           S1 at 0x000100 and an S2 about 5,000 samples later behind a timestamp
+                                           write.
 baseline     0.1 s  2        R5, R14       10,000 samples at pedestal, then a pair with the S1 width pinned by the
                                            lane limits. A large S1 alone gives no record, and an S1 followed by an S2
                                            at short drift gives one record.
@@ -198,12 +209,64 @@ The bench also reads ``SEARCH_CYCLES`` at the end of every run in which ``eb_rea
 high and requires 1,024 / ``LANES`` or one less, which holds the R4 result in the ring and
 workload runs.
 
+Searches while eb_ready toggles
+-------------------------------
+
+With two lanes each lane reads its two banks in alternate enabled cycles, and a search
+takes 512 enabled cycles. While ``eb_ready`` toggles in every cycle, half of the cycles
+are enabled, so a search still ends. The backpressure run starts the toggling before an
+S2 is queued and keeps it up for 3,000 cycles after the S2, once from an even and once
+from an odd cycle. Eight S1s in all four banks match each S2, and two more S1s are
+written during its search. The bench requires each record within 1,400 cycles of the end
+of its S2 region and compares it with the model. The bound is the sum of the timing
+bounds above, with the enabled steps at half rate:
+
+============================================== ========
+step                                           cycles
+============================================== ========
+32 samples at five strobes in seven cycles     45
+peak finder to the queue                       16
+queue to the start of the search (24 enabled)  48
+search (544 enabled)                           1,088
+end of the search to the port (20 enabled)     40
+total                                          1,237
+============================================== ========
+
+The remaining 163 cycles cover the rounding. The generator refuses a deadline that its
+latest timing misses by less than 100 cycles, and so refuses a bound of 1,200. On the RTL
+both records leave 1,062 and 1,063 cycles after the end of their S2 regions. On a copy of
+the RTL in which the bank alternation stepped in every cycle, the run fails at the first
+deadline (``13 of 14 records by cycle 44024``), and a case with only the odd start fails
+in the same way.
+
+The same run then holds three searches for 6 to 60 cycles at a time, with one to three
+free cycles between the holds, while an S1 is written every second sample. A ring write
+can then meet the end of a hold, and the write takes the port while the lane waits. The
+700 S1s before each S2 lie in its drift window and fill most of every bank, and runs of
+one to five of them fail the area limit, so a read that is lost or repeated at the end of
+a hold changes the multiplicity. The 200 S1s written during each search replace only
+entries outside the window, so the records do not depend on where the writes land. A
+probe in a separate simulation counted seven reads that waited for such a write, and a
+copy of the RTL in which the lane did not wait failed with a record mismatch. With 450
+S1s in place of 200 the generator refuses the case, because the search could then find
+345 or 272 S1s depending on its timing.
+
 Mutants
 -------
 
 ``signoff run signoff/ftrg.toml --only bench,coverage,mutants`` runs the twelve runs
-against mutants of the RTL, and ``--seed 2`` draws another set. Both draws pass both
-bars. The steps below were added for mutants that an earlier bench let through.
+against mutants of the RTL, and ``--seed 2`` and ``--seed 3`` draw other sets. The bars
+are 85% of the 30 mutants drawn over all modules and 70% of the 20 in control logic.
+
+========= ========================== ========================== ==========
+draw      all modules                control logic              time
+========= ========================== ========================== ==========
+default   29 of 30 (one set aside)   19 of 20                   239 s
+seed 2    30 of 30 (two set aside)   17 of 20                   261 s
+seed 3    24 of 30, below the bar    18 of 20                   397 s
+========= ========================== ========================== ==========
+
+The steps below were added for mutants that an earlier bench let through.
 
 ==================================================== ===================================================
 change in the RTL                                    run and step that catch it
@@ -219,17 +282,41 @@ fill count bit 9 lost at the search start            ring, the search with 700 v
 APB reset select of test mode inverted               apb_reset, the access in test mode
 core never sees the APB reset level                  apb_reset, timestamp write before the APB reset
 search start flag without reset                      reset_sweep, core reset around a search start
+bit 4 of the stale count lost on a pop               wrap, twenty S2s made stale by one write
+``SEARCH_CYCLES`` loaded with every new span         backpressure, a shorter search after the held one
 ==================================================== ===================================================
 
-These mutants survive, and no run can reach them:
+The mutants below survive, for the reasons given with each.
 
 * The S2 area operand loaded in every cycle. The queue's read register changes only on a
   pop, and a pop is made only between searches, so each load gives the same value.
-* The 16-bit search timer stuck in a bit of its saturated value. It needs one search of
-  more than 65,535 cycles, and the interface does not say what ``SEARCH_CYCLES`` holds
-  then.
+* Bit b of the search timer's saturated value stuck at 0 (bit 7 in the seed 2 draw). The
+  timer then cycles through its top 2^b + 1 values, and ``SEARCH_CYCLES`` still reads
+  65,535 once any read of the search lands on the top value. The held search reads in
+  364 cycles after its timer saturates, so bits below 9 can never show and the next few
+  seldom do. A search whose last read came within a few cycles of the end of its hold
+  would be needed, and the start of a search is not specified to the cycle.
 * The bit-23 toggle flag never raised. As the list below says, a toggle that can drop
   entries comes 2^23 strobes after the last timestamp write.
+* The ring's copy of the lane phase stuck or inverted, or the write pointer bit of its
+  comparison stuck. The copy only chooses the turn in which a ring write takes its bank.
+  A lane whose turn is taken waits, and then skips one of its oldest rows, which that
+  write has replaced with an S1 newer than the S2. Only whether a write lands just
+  before or just after its lane reads the last row can change, and the generator refuses
+  every case in which that matters.
+* Lane 1's report of a read of its second bank lost, and lane 0's finished flag set
+  early. Both lanes share the enable and the bank alternation, so they read and finish
+  in the same cycles. They differ only when a ring write takes one lane's port at the end
+  of a hold in the first or last turn of a search, which the bench cannot aim at.
+* Lane 0 cleared straight from ``rst_n`` (the ``test_mode`` select stuck). The lane is
+  cleared up to three cycles before the rest of the core and released three cycles
+  early while its clock gate is closed. A record assembled from the cleared lane would
+  reach the output register on the third edge of the reset, where the early reset loads
+  zero.
+* ``overflow_clear`` in ``u_reduce``, ``s2_offer_seen`` in ``u_regs`` and ``s2_dropped``
+  in ``u_s2_queue`` without reset. Each is loaded in every cycle from registers that the
+  same reset clears, so it is zero one cycle after the clear, while the registers that
+  it feeds stay cleared for at least ten more cycles of the 100 ns reset.
 
 Reset in four states
 --------------------
@@ -297,17 +384,10 @@ Not covered
   phase, and ``SEARCH_CYCLES`` shows that no search grew.
 * The four-lane configuration is not run, because the bench may not override ``LANES``,
   which ``ftrg_top`` sets to 2. The timing bounds above allow for both.
-* A search with two lanes does not advance while ``eb_ready`` toggles in every cycle.
-  The enabled cycles then all fall in one bank turn, so each lane reads only one of its
-  banks until the pattern changes (a toggle of 3,000 cycles in mid-search gave
-  ``SEARCH_CYCLES`` 3,340). The specification gives no rate for such a pattern, so no
-  run holds a search to one. The bounds above count no progress in those cycles, except
-  for the start of a search.
 * Scan shift is not exercised: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is
   not checked. ``test_mode`` is raised only for the APB access at the end of the
   apb_reset run.
-* ``SEARCH_CYCLES`` of a search longer than 65,535 cycles is not checked, because the
-  interface document does not say whether the 16-bit field saturates or wraps.
 * Partial register values from a reset between clock edges (R8) cannot show in
   zero-delay simulation. The sweep checks the outcome of the transfer only.
-* ``SEARCH_CYCLES`` with held cycles is only checked to be non-zero.
+* ``SEARCH_CYCLES`` after held cycles is only checked to be non-zero, except at its
+  saturated value.

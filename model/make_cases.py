@@ -23,6 +23,7 @@ START_SLACK = 24
 OUT_SLACK = 16
 RESET_SETTLE = 40      # strobe-free cycles after a core reset ends
 CLK_PS = 7140
+TOGGLE_BOUND = 1400    # S2 region end to its record while eb_ready toggles
 
 # Command tags: thread in bits 15:12, operation in bits 11:0
 SMP, RDY, CTL, EXP, SEG = 1, 2, 3, 4, 5
@@ -217,7 +218,7 @@ class ReadyThread:
 class Op:
     __slots__ = ("kind", "address", "data", "start_lo", "start_hi", "end_hi", "expect",
                  "mask", "error", "which", "offset_ps", "length_ps", "extra",
-                 "index", "segment", "through")
+                 "index", "segment", "through", "bound", "hold")
 
     def __init__(self, kind, **fields):
         self.kind = kind
@@ -232,6 +233,8 @@ class Op:
         self.extra = 0
         self.segment = None
         self.through = False
+        self.bound = None
+        self.hold = None
         for key, value in fields.items():
             setattr(self, key, value)
 
@@ -319,6 +322,14 @@ class Case:
         self.t_hi = max(self.t_hi, deadline)
         return op
 
+    def wait_record_within(self, bound, latest):
+        """Wait for the records so far. The last must leave within `bound` cycles of the
+        end of its S2 region, which the analysis finds; `latest` is the latest that
+        deadline can be, for the control schedule."""
+        op = self._op("records", duration=0, extra=latest, bound=bound)
+        self.t_hi = max(self.t_hi, latest)
+        return op
+
     def figures(self):
         return self._op("figures", duration=4 * APB_MAX)
 
@@ -398,20 +409,18 @@ class Counter:
         return certain
 
 
-def progress_end(ready, start, cycles, halves=False):
-    """Cycle by which `cycles` unheld cycles have passed from `start`. With `halves`,
-    a cycle with eb_ready high in only one of the two cycles before counts as half."""
+def progress_end(ready, start, cycles):
+    """Cycle by which `cycles` enabled cycles have passed from `start`. A cycle with
+    eb_ready high in both of the two cycles before counts as one, and with eb_ready
+    high in only one of them as half, so the count is within half a cycle of the
+    enabled cycles whichever of the two the ready_q copies follow."""
     if start >= INF:
         return INF
     count = 0
     cycle = start
     limit = start + 4 * len(ready.values) + 100000
     while count < 2 * cycles:
-        permits = ready.at(cycle - 1) + ready.at(cycle - 2)
-        if permits == 2:
-            count += 2
-        elif permits == 1 and halves:
-            count += 1
+        count += ready.at(cycle - 1) + ready.at(cycle - 2)
         cycle += 1
         if cycle > limit:
             return INF
@@ -703,7 +712,7 @@ def analyse_segment(case, segment):
             earliest = max(earliest, previous["start_lo"] + SEARCH_MIN)
             latest = max(latest, previous["end_hi"])
         item["start_lo"] = search_may_start(ready, earliest)
-        item["start_hi"] = progress_end(ready, latest, START_SLACK, halves=True)
+        item["start_hi"] = progress_end(ready, latest, START_SLACK)
         item["end_lo"] = item["start_lo"] + SEARCH_MIN
         item["end_hi"] = progress_end(ready, item["start_hi"], SEARCH_MAX)
         item["assemble_hi"] = progress_end(ready, item["end_hi"], OUT_SLACK)
@@ -866,6 +875,12 @@ def resolve_reads(case, segment, cycles, result, registers):
                 raise GenerationError("%s: an S2 may arrive before or after a wait for "
                                       "records" % name)
             op.data = len(waited)
+            if op.bound is not None:
+                deadline = cycles[waited[-1]["s2"].end] + op.bound
+                if deadline > op.extra:
+                    raise GenerationError("%s: the record deadline %d is past the schedule's "
+                                          "%d" % (name, deadline, op.extra))
+                op.extra = deadline
             late = [item["send_hi"] for item in waited if item["send_hi"] > op.extra - 100]
             if late:
                 for item in segment.accepted:
@@ -876,6 +891,8 @@ def resolve_reads(case, segment, cycles, result, registers):
                                       "wait's deadline %d" % (name, max(late), op.extra))
             drained = len(waited)
             continue
+        if op.kind == "read" and op.hold is not None:
+            held_search(name, segment, op)
         if op.kind != "read" or op.expect is not None:
             continue
         low, high = op.start_lo, op.end_hi
@@ -927,6 +944,21 @@ def resolve_reads(case, segment, cycles, result, registers):
             op.expect = fill | level_low << 16
         else:
             op.expect = 0
+
+
+def held_search(name, segment, op):
+    """A read of a saturated SEARCH_CYCLES needs a search that has taken its first read
+    before the hold starts, cannot have ended by then, and has ended before the read."""
+    low, high = op.hold
+    if high - low < 65600:
+        raise GenerationError("%s: a hold of %d cycles cannot saturate SEARCH_CYCLES"
+                              % (name, high - low))
+    for item in segment.accepted:
+        if (item["start_hi"] + 40 < low and low + 40 < item["end_lo"]
+                and item["end_hi"] < op.start_lo):
+            return
+    raise GenerationError("%s: no search surely runs through the hold at cycles %d to %d"
+                          % (name, low, high))
 
 
 # Output
@@ -1530,6 +1562,12 @@ def run_backpressure():
         else:
             case.ready.level(1, rng.randint(100, 800))
     toggled_dequeue(case)
+    quiet(case, 300)
+    case.configure([(m.DRIFT_MIN, settings["drift"][0]), (m.APPLY, 0)], "drift window restored")
+    toggled_search(case, rng, 0)
+    toggled_search(case, rng, 1)
+    writes_at_hold_ends(case, rng)
+    saturated_search(case)
     final_checks(case, exact_search=False, deadline_margin=60000)
     return case
 
@@ -1556,6 +1594,95 @@ def toggled_dequeue(case):
     case.ready.level(1, 10)
     case.smp.until(toggle_end)
     quiet(case, 1200)
+
+
+def toggled_search(case, rng, parity):
+    """A search that runs from its start to its record while eb_ready toggles in every
+    cycle, with the toggling started on an even or an odd cycle. Half of the cycles are
+    enabled, so the record must leave within TOGGLE_BOUND cycles of the end of the S2
+    region, while the toggling goes on for longer. Eight S1s that match sit in all four
+    banks, and two S1s are written during the search."""
+    quiet(case, 600)
+    case.phase("search while eb_ready toggles from an %s cycle" % ("even", "odd")[parity])
+    for _ in range(8):
+        s1_pulse(case, rng.randint(4000, 7000), 2)
+        quiet(case, 40)
+    quiet(case, 300)
+    toggle_start = case.smp.cycle + (case.smp.cycle + parity) % 2
+    case.ready.until(toggle_start, 1)
+    s2_pulse(case, 400, 100)
+    pulse_end = case.smp.cycle
+    for _ in range(2):
+        quiet(case, 250)
+        s1_pulse(case, rng.randint(4000, 7000), 2)
+    case.at(pulse_end + 250)
+    case.note("record due within %d cycles of the S2 end" % TOGGLE_BOUND)
+    case.wait_record_within(TOGGLE_BOUND, pulse_end + TOGGLE_BOUND + 200)
+    toggle_end = pulse_end + 3000
+    case.ready.toggle(toggle_end - toggle_start)
+    case.ready.level(1, 10)
+    case.smp.until(toggle_end)
+
+
+def writes_at_hold_ends(case, rng):
+    """Searches held for long stretches while an S1 is written every second sample. A
+    release can meet a ring write, which then takes the port while the lane waits. The
+    700 newest S1s before each S2 lie in its drift window and fill most of every bank,
+    and runs of one to five of them fail the area limit, so a read lost or repeated at
+    a release changes the multiplicity. The S1s written during a search replace only
+    entries outside its drift window."""
+    settings = {
+        "narrow": 1, "wide": 8, "ratio": 33, "s1_threshold": 1800, "s2_threshold": 9000,
+        "s2_area_min": 1000, "drift": (10, 1500), "width": (1, 4), "area": (1950, 0xFFFFFF),
+        "area_ratio": (1, 255), "mult_max": 1023, "pileup": 0,
+    }
+    quiet(case, 600)
+    settle(case, filter_writes(settings) + lane_writes(settings), "settings for S1 trains")
+    case.smp.set_noise(0)
+    for _ in range(3):
+        quiet(case, 500)
+        case.phase("700 S1s, an S2, then S1s through a held search")
+        count = 0
+        while count < 700:
+            run = min(rng.randint(1, 5), 700 - count)
+            case.smp.train(run, 1, rng.choice((1900, 2000)), 1, 0)
+            count += run
+        quiet(case, 12)
+        s2_pulse(case, 1500, 30, rise=0)
+        quiet(case, 12)
+        case.ready.until(case.smp.cycle, 1)
+        case.smp.train(200, 1, 2000, 1, 0)
+        while case.ready.cycle < case.smp.cycle:
+            case.ready.level(0, rng.randint(6, 60))
+            case.ready.level(1, rng.randint(1, 3))
+        case.ready.level(1, 10)
+        quiet(case, 12)
+
+
+def saturated_search(case):
+    """A search held for 70,000 cycles with the strobe stopped, so that SEARCH_CYCLES
+    must read its saturated value of 65,535, and still does after a shorter search."""
+    quiet(case, 800)
+    case.phase("search held for 70000 cycles")
+    s2_pulse(case, 1500, 30, rise=0)
+    quiet(case, 60)
+    hold_start = case.smp.cycle + 90
+    hold_end = hold_start + 70000
+    case.ready.until(hold_start, 1)
+    case.ready.level(0, hold_end - hold_start)
+    case.ready.level(1, 10)
+    case.smp.until(hold_end + 1200)
+    case.at(hold_end + 1200)
+    case.note("SEARCH_CYCLES saturated")
+    op = case.read(m.SEARCH_CYCLES, 0xFFFF)
+    op.hold = (hold_start, hold_end)
+    case.resume_after_control()
+    case.phase("a shorter search keeps the maximum")
+    s2_pulse(case, 1500, 30, rise=0)
+    quiet(case, 1200)
+    case.control_at_stream()
+    case.read(m.SEARCH_CYCLES, 0xFFFF)
+    quiet(case, 100)
 
 
 def run_overflow():
@@ -1873,19 +2000,21 @@ def run_wrap():
     settings = dict(PHYSICS, s1_threshold=1 << 24, drift=(20, 9000))
     case.ready.level(0, 100)
     setup(case, settings, pedestals=[1500] * 32, text="configure, builder held")
-    case.phase("S2s queued")
-    for _ in range(3):
+    # Jump forward by less than 2^23, so that only the write makes the S2s stale
+    case.phase("20 S2s queued")
+    for _ in range(20):
         s2_pulse(case, 500, 80)
         quiet(case, 200)
-    case.configure([(m.TIMESTAMP, 0xFFD000)], "timestamp write makes them stale")
+    case.configure([(m.TIMESTAMP, 0x400000)], "timestamp write makes them stale")
     release = case.t_hi + 20
     case.ready.until(release, 0)
     case.ready.level(1, 10)
     case.at(release + 10)
-    case.wait_records(release + 3 * (SEARCH_MAX + 80) + 400)
+    case.wait_records(release + 20 * (SEARCH_MAX + 80) + 400)
     case.smp.until(case.t_hi + QUIET)
     normal = dict(PHYSICS, drift=(20, 20000), pileup=5000)
-    case.configure(filter_writes(normal) + lane_writes(normal), "pairs across the wrap")
+    case.configure([(m.TIMESTAMP, 0xFFD000)] + filter_writes(normal) + lane_writes(normal),
+                   "pairs across the wrap")
     s1_pulse(case, 5000, 2)
     quiet(case, 3000)
     s1_pulse(case, 7000, 2)
