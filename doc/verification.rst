@@ -50,7 +50,9 @@ These rules are asserted in every run:
 * ``eb_record`` is zero in every cycle in which ``eb_valid`` is low.
 * ``eb_valid`` is low from the fourth cycle of a core reset on.
 * ``eb_valid`` and ``eb_record`` change only on a ``clk`` edge, and ``pready``,
-  ``pslverr`` and ``prdata`` only on a ``pclk`` edge.
+  ``pslverr`` and ``prdata`` only on a ``pclk`` edge. The port is also sampled 50 ps
+  after each ``clk`` edge, in the middle of the cycle and 50 ps before the next edge,
+  and the three samples must agree.
 * ``prdata`` is zero except in the cycle that completes a read without error, and a read
   that ends with ``pslverr`` returns zero.
 * ``pready`` and ``pslverr`` are low from the fourth ``pclk`` cycle of ``presetn`` on.
@@ -112,50 +114,58 @@ Runs
 
 All twelve runs are listed in the ``bench`` entry of ``design.json``. Times are wall
 times on the RTL with two lanes (Verilator, one thread), and records is the number
-checked. Together the runs take 3.2 s one after another, and about 8 s of run time
+checked. Together the runs take 6.9 s one after another, and about 8 s of run time
 under ``signoff``.
 
 ============ ====== ======== ============= ==========================================================================
 run          time   records  findings      what it covers
 ============ ====== ======== ============= ==========================================================================
-workload     0.3 s  29       R4, R17, R21  30,000 samples at five strobes in seven cycles with noise, three masked
+workload     0.4 s  29       R4, R17, R21  30,000 samples at five strobes in seven cycles with noise, three masked
                                            streams with junk data and non-zero pedestals, 73 S1s and 70 S2 regions,
                                            pile-up and multiplicity vetoes, 19 searches with an S1 written inside.
                                            It prints the figures.
-apb          0.4 s  10       R12, R19      Reset value and all-ones, pattern and zero write-back of every register,
+apb          0.8 s  10       R12, R19      Reset value and all-ones, pattern and zero write-back of every register,
                                            unmapped addresses, read-only registers and ``APPLY``, distinct values
                                            in every register read back together, junk on ``pwdata`` during
                                            reads. Pedestal and mask writes inside an S2, every lane limit
                                            written without ``APPLY`` to a value that alone would change the next
                                            record, ``APPLY`` while a search is held, nothing sent with
                                            ``run_enable`` at 0, width writes between strobes.
-core_reset   0.3 s  12       R8, R13       ``rst_n`` in the middle of a search with strobes during it, accesses
+core_reset   1.0 s  17       R8, R13, S2   ``rst_n`` in the middle of a search with strobes during it, accesses
                                            during it (``pslverr``, no effect), configuration and counters
                                            cleared, a write in the first cycle after a core reset. A last core
                                            reset released under a strobe in every cycle, then ``SAMPLES`` against
-                                           ``TIMESTAMP``.
-apb_reset    0.2 s  8        R8, R20       ``presetn`` in mid-traffic with no effect on the records, an access in
+                                           ``TIMESTAMP``. ``rst_n`` falling 0.5, 3, 4 and 6.5 ns after the edge of
+                                           a cycle that carries a record.
+apb_reset    0.6 s  8        R8, R20, S3   ``presetn`` in mid-traffic with no effect on the records, an access in
                                            the first cycle after it, an access phase held through it and answered
                                            afterwards. The last access before that reset is a ``TIMESTAMP`` write
                                            that leaves both toggles at 1, so that a core that took the cleared
                                            request as new would renumber the stream again. At the end, an APB
                                            read and write with ``test_mode`` high and the resets taken from the
-                                           ports, then both resets.
-reset_sweep  0.5 s  10       R8, R13       Both resets at 100 ns from a random state (random strobes and
+                                           ports, then both resets. Before that, ``presetn`` alone after each of
+                                           twelve ``TIMESTAMP`` writes, 27.1 ns later at each step, with strobes
+                                           running, then ``TIMESTAMP`` read back.
+reset_sweep  1.6 s  31       R8, R13, S3   Both resets at 100 ns from a random state (random strobes and
                                            ``eb_ready``), alone and together. Each reset in each ``clk`` cycle of a
                                            bridge write over about 340 ns (48 offsets each), with the register read
                                            back whole old or whole new. A core reset in each of 56 cycles around
                                            the start of a search, each followed by ``SEARCH_CYCLES`` reading zero.
-backpressure 0.5 s  20       R1, R2, R4    ``eb_ready`` low for 1 to 300 cycles, toggled every cycle and random, at
-                                           any row of a search and at the dequeue. Counts of S1s, S2s and records
+                                           A core reset 0 to 24 ns into each of twelve writes made with both
+                                           toggles at 1, each of which must end with ``pslverr``.
+backpressure 0.8 s  62       R1, R2, R4,   ``eb_ready`` low for 1 to 300 cycles, toggled every cycle and random, at
+                             S1            any row of a search and at the dequeue. Counts of S1s, S2s and records
                                            against the model. An S2 queued and dequeued while ``eb_ready`` toggles
                                            in every cycle, with new lane limits applied after the latest start of
                                            its search, so that its record must keep the old limits. Two searches
                                            that run wholly under a toggling ``eb_ready``, with a deadline for each
                                            record. Three searches held for long stretches while an S1 is written
                                            every second sample. A search held for 70,000 cycles, then
-                                           ``SEARCH_CYCLES`` at 65,535 before and after a shorter search.
-overflow     0.3 s  89       R18           68 S2s with the builder held: 64 queued and 4 dropped, ``S2_DROPPED``,
+                                           ``SEARCH_CYCLES`` at 65,535 before and after a shorter search. A
+                                           one-cycle ``eb_ready`` low pulse on each cycle around the dequeue and the
+                                           first and last bank reads of 39 searches of a full ring, then S1s and
+                                           S2s that end while ``eb_ready`` is held low.
+overflow     0.6 s  89       R18           68 S2s with the builder held: 64 queued and 4 dropped, ``S2_DROPPED``,
                                            queue level 64 in ``STATUS``, the overflow flag on the first record
                                            only. Then 24 S2s that reach the queue while it drains, so that queue
                                            writes and reads meet.
@@ -164,25 +174,25 @@ ring         0.1 s  12       R4, R15       A search with 700 valid S1s, which ne
                                            ``APPLY`` in the middle of that search of limits that would each reject
                                            the oldest S1s. Then ten searches each with an S1 written in every
                                            second cycle, and ``SEARCH_CYCLES`` at the full-search length.
-filter       0.2 s  20       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
+filter       0.4 s  20       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
                                            256, each after noise left in the delay line, a rewrite of the same
                                            width, and S2s whose edges fall in heavy noise. Six S1s at ratio 2/256
                                            whose last sample has ``narrow`` exactly on the level, with the
                                            product's fraction at 226/256 to 254/256, counted through a width
                                            window of exactly 129.
-saturation   0.3 s  18       R9, R16       The tie of R9 (1,026 S1s, #3 and #1,020 saturated, the younger wins), S2
+saturation   0.7 s  18       R9, R16       The tie of R9 (1,026 S1s, #3 and #1,020 saturated, the younger wins), S2
                                            width and area saturation, an S1 longer than 1,023 samples, S2s with
                                            negative area. S1 areas just above each power of two from 2^20 to
                                            2^31 after the ratio product, and S1 areas on and one off both
                                            area-ratio bounds of seven S2s, four of each so that every lane tests
                                            them. S1s on and one off each edge of the area, width and drift
                                            windows.
-wrap         0.1 s  23       R3            Twenty queued S2s made stale by a timestamp write that moves the count
+wrap         0.3 s  23       R3, S4        Twenty queued S2s made stale by a timestamp write that moves the count
                                            forward by less than 2^23, so that no S2 is stale by its age. An S2
                                            that pairs with S1s and takes the pile-up veto across the 2^24 wrap, an
                                            S1 at 0x000100 and an S2 about 5,000 samples later behind a timestamp
                                            write.
-baseline     0.1 s  2        R5, R14       10,000 samples at pedestal, then a pair with the S1 width pinned by the
+baseline     0.2 s  2        R5, R14       10,000 samples at pedestal, then a pair with the S1 width pinned by the
                                            lane limits. A large S1 alone gives no record, and an S1 followed by an S2
                                            at short drift gives one record.
 ============ ====== ======== ============= ==========================================================================
@@ -251,6 +261,65 @@ copy of the RTL in which the lane did not wait failed with a record mismatch. Wi
 S1s in place of 200 the generator refuses the case, because the search could then find
 345 or 272 S1s depending on its timing.
 
+Second review cases
+-------------------
+
+Each case of the second review (S1 to S5 in ``doc/design_review.rst``) has a directed
+step. To show that a step can fail, a copy of the RTL with the fault put back was built
+outside the repository and run against it. The RTL passes every step.
+
+===== ============================== ============================================ =====================================
+case  run and step                   fault put back in a copy of the RTL          result on the copy
+===== ============================== ============================================ =====================================
+S1    backpressure, ``eb_ready`` low  pop as a one-cycle pulse loaded with         ``record 6 ... differs``, the
+      pulse swept around the dequeue  (enable AND event), search state moved on    previous S2 searched again
+                                      whether or not the pop took the port
+S1    backpressure, the same sweep    bank read as a one-cycle pulse, with one     ``multiplicity got 514 expected
+      around the first and last       more capture stage                           512``
+      bank reads
+S2    core_reset, ``rst_n`` 0.5, 3,   ``eb_valid`` and ``eb_record`` cleared       ``eb_valid or eb_record changed
+      4 and 6.5 ns into a record's    asynchronously from the ``rst_n`` port       between clk edges`` at 0.5 ns, and
+      cycle                                                                        ``differs in the middle of the
+                                                                                   cycle`` from the samplers alone
+S3    apb_reset, ``presetn`` after    toggle synchronizers one stage shorter       ``TIMESTAMP`` read 0x200033 against
+      ``TIMESTAMP`` writes            than the reset-level synchronizers           0x200050: the write was performed
+                                                                                   again
+S3    reset_sweep, core reset with a  the same copy                                ``write to 00000028 reported done,
+      write pending                                                                but the core reset came first``
+S4    wrap, S1 at 0x000100 and S2     fill count not cleared by a timestamp write  multiplicity 6 against 0
+      behind a timestamp write
+S4    wrap, twenty queued S2s         queued S2s not made stale by a timestamp     ``stale got 0 expected 1``
+                                      write
+S5    not run, see Not covered
+===== ============================== ============================================ =====================================
+
+The sweep in the backpressure run fills the ring with 1,024 S1s whose match alternates
+between neighbouring rows of each bank, so a read that is lost or repeated changes the
+multiplicity. It then puts a one-cycle ``eb_ready`` low pulse on each of 13 cycles
+around three events of a search. The events are 15, 20 and 531 cycles after the last
+sample of the S2 (the dequeue, the first bank read and the last), as a probe in a
+separate simulation of the RTL measured them, so each window has six cycles to spare on
+each side. No S1 is written during the sweep, so the records do not depend on where the
+pulses land. The two S1 copies were also run on a case with the same searches and no
+pulses, which they passed, so their failures come from the pulses.
+
+Before these steps the S2 copy passed the whole bench: no earlier run asserted ``rst_n``
+in a cycle that carried a record. The core_reset step therefore waits for ``eb_valid``
+and then asserts ``rst_n`` within that cycle.
+
+The S3 copy with the toggle synchronizers one stage shorter stands for a toggle that
+resolves one cycle before the reset level after metastability. A copy in which the
+toggle synchronizers were only made equal to the reset-level synchronizers (two flops)
+passes both S3 steps, because in zero-delay simulation the level and the toggle then
+arrive on the same edge and the level wins. That margin can only be shown with
+metastability modelled, so it rests on the synchronizer lengths in the RTL.
+
+In the reset_sweep step the reset starts on the same ``clk`` edge as the write and at
+most 24 ns after it. The APB side takes the request at least 37.5 ns after that edge,
+and the request needs three ``clk`` edges to cross, while the core is cleared within
+three ``clk`` edges (21.4 ns) of ``rst_n`` falling. The core is therefore in reset before
+the request can reach it, and the bench requires ``pslverr``.
+
 Mutants
 -------
 
@@ -261,7 +330,7 @@ are 85% of the 30 mutants drawn over all modules and 70% of the 20 in control lo
 ========= ========================== ========================== ==========
 draw      all modules                control logic              time
 ========= ========================== ========================== ==========
-default   29 of 30 (one set aside)   19 of 20                   239 s
+default   29 of 30 (five set aside)  19 of 20                   256 s
 seed 2    30 of 30 (two set aside)   17 of 20                   261 s
 seed 3    24 of 30, below the bar    18 of 20                   397 s
 ========= ========================== ========================== ==========
@@ -370,6 +439,15 @@ the situations where another reading would give a different record.
 
 Not covered
 -----------
+
+* The long builder stall of S5 is not run. The stale flag by age needs an S2 held in
+  its search for 2^23 samples, 8,388,608 strobes or about 60 ms of simulated time. The
+  RTL simulates at about 1.3 ms a second, so this step alone would take about 45 s,
+  more than the 40 s for all runs. A ``TIMESTAMP`` write cannot stand in for the
+  strobes, because it makes the S2 stale by itself (S4). A bounded check needs the
+  timestamp as a free input of ``ftrg_s2_queue``: a formal property that
+  ``s2_stale`` is set one cycle after ``s2_ready`` with an age of 2^23 or more, or a
+  unit testbench that drives the timestamp. Neither is part of the bench.
 
 * The literal R3 case (an S2 2^24 + 5,000 samples after its S1) is not run. 2^24
   strobes took 84 s of wall time on the RTL, twice the budget of all runs together. The

@@ -32,7 +32,7 @@ SMP, RDY, CTL, EXP, SEG = 1, 2, 3, 4, 5
 R_LEVEL, R_TOGGLE, R_RANDOM, R_UNTIL, R_SEED, R_END = range(1, 7)
 (C_UNTIL, C_WRITE, C_READ, C_EITHER, C_AFTER, C_RESET, C_WRITE_RESET, C_PHASE, C_FIGURES,
  C_RECORDS, C_SEARCH, C_HELD, C_FIRST, C_WATCHDOG, C_ASSERT, C_END, C_RELEASE,
- C_COUNTS, C_TEST_MODE) = range(1, 20)
+ C_COUNTS, C_TEST_MODE, C_RESET_RECORD) = range(1, 21)
 TEXT_MORE = 0xFFF
 
 CORE, APB, BOTH = 1, 2, 3
@@ -296,10 +296,13 @@ class Case:
         return self._op("reset", duration=duration, which=which, length_ps=length_ps,
                         offset_ps=offset_ps, through=through)
 
-    def write_reset(self, address, data, which, offset_ps, length_ps):
+    def write_reset(self, address, data, which, offset_ps, length_ps, refused=False):
+        """A write and a reset started on one clk edge. With `refused`, the bench
+        requires pslverr, because the reset reaches the core before the request can."""
         duration = APB_MAX + (offset_ps + length_ps) // CLK_PS + 8
         return self._op("write_reset", duration=duration, address=address, data=data,
-                        which=which, offset_ps=offset_ps, length_ps=length_ps)
+                        which=which, offset_ps=offset_ps, length_ps=length_ps,
+                        extra=8 if refused else 0)
 
     def first_access(self, which, length_ps, address, data):
         duration = length_ps // CLK_PS + APB_MAX + 8
@@ -310,6 +313,14 @@ class Case:
         duration = length_ps // CLK_PS + APB_MAX + 16
         return self._op("held", duration=duration, which=APB, length_ps=length_ps,
                         address=address, data=data)
+
+    def reset_on_record(self, which, offset_ps, length_ps, deadline):
+        """Wait for a cycle with eb_valid high, then assert the reset `offset_ps` after
+        that cycle's clk edge. Any record may be the one; all must have left by
+        `deadline` at the latest."""
+        duration = max(deadline - self.t_hi, 0) + (offset_ps + length_ps) // CLK_PS + 8
+        return self._op("reset_record", duration=duration, which=which, offset_ps=offset_ps,
+                        length_ps=length_ps, extra=deadline)
 
     def assert_reset(self, which):
         return self._op("assert", duration=2, which=which)
@@ -506,6 +517,9 @@ def analyse(case):
             bounds.append((op.start_lo, op.start_hi + op.length_ps // CLK_PS + 8, op))
         elif op.kind == "assert":
             pending = op
+        elif op.kind == "reset_record":
+            bounds.append((op.start_lo - 1,
+                           op.extra + (op.offset_ps + op.length_ps) // CLK_PS + 8, op))
         elif op.kind == "release":
             bounds.append((pending.start_lo, op.start_hi + 2, op))
             pending = None
@@ -1000,7 +1014,7 @@ def encode_op(op):
         return [word(CTL, C_RESET, op.which, op.offset_ps, op.length_ps)]
     if op.kind == "write_reset":
         return [word(CTL, C_WRITE_RESET, op.address, op.data,
-                     op.which | op.offset_ps << 4, op.length_ps)]
+                     op.which | op.extra | op.offset_ps << 4, op.length_ps)]
     if op.kind == "first":
         return [word(CTL, C_FIRST, op.address, op.data, op.which, op.length_ps)]
     if op.kind == "held":
@@ -1015,6 +1029,8 @@ def encode_op(op):
         return [word(CTL, C_COUNTS)]
     if op.kind == "test_mode":
         return [word(CTL, C_TEST_MODE, op.data)]
+    if op.kind == "reset_record":
+        return [word(CTL, C_RESET_RECORD, op.which, op.offset_ps, op.length_ps, op.extra)]
     if op.kind == "watchdog":
         return [word(CTL, C_WATCHDOG, op.data)]
     if op.kind == "assert":
@@ -1368,12 +1384,29 @@ def run_core_reset():
     case.at(case.t_hi + RESET_SETTLE)
     case.smp.until(case.t_hi + QUIET)
 
+    resets_on_records(case, settings, pedestals)
     setup(case, settings, pedestals=pedestals, noise=4, text="configure a third time")
     physics_traffic(case, rng, 4000, pair_share=0.9)
     quiet(case, 300)
     final_checks(case)
     reset_through_strobes(case)
     return case
+
+
+def resets_on_records(case, settings, pedestals):
+    """rst_n asserted at several points of a cycle in which a record is on the port.
+    The record of that cycle must still arrive whole, and no later one may."""
+    for offset_ps in (500, 3000, 4000, 6500):
+        setup(case, settings, pedestals=pedestals, noise=4,
+              text="core reset %.1f ns into a record's cycle" % (offset_ps / 1000))
+        s1_pulse(case, 6000, 2)
+        quiet(case, 300)
+        s2_pulse(case, 400, 100)
+        quiet(case, 150)
+        case.at(case.smp.cycle)
+        deadline = case.smp.cycle + 3000
+        case.reset_on_record(CORE, offset_ps, 100000, deadline)
+        case.smp.until(case.t_hi + RESET_SETTLE + 10)
 
 
 def reset_through_strobes(case):
@@ -1401,9 +1434,8 @@ def run_apb_reset():
     # Leave the toggles apart from their reset value with a timestamp write as the
     # last access, so that the APB reset clears a request that the core has already
     # performed. A core that took it as new would renumber the stream again.
+    apb_reset_after_timestamp(case)
     case.control_at_stream()
-    if bridge_parity(case):
-        case.read(m.CTRL)
     case.note("timestamp write as the last access before the APB reset")
     case.write(m.TIMESTAMP, 0x400000)
     case.resume_after_control()
@@ -1434,6 +1466,30 @@ def run_apb_reset():
     case.set_test_mode(0)
     case.reset(BOTH, 100000)
     return case
+
+
+def apb_reset_after_timestamp(case):
+    """presetn alone after a TIMESTAMP write that leaves both toggles at 1, at a pclk
+    offset that moves by one period and 2.1 ns from step to step, while strobes run. A
+    core that took the cleared request for a new one would perform the write again, and
+    TIMESTAMP would fall back by the strobes since the write. Each step leaves the
+    toggles at 0."""
+    quiet(case, 1500)
+    case.control_at_stream()
+    if bridge_parity(case):
+        case.read(m.CTRL)
+    for step in range(12):
+        value = 0x200000 + 0x10101 * step
+        case.configure([(m.TIMESTAMP, value)], "APB reset %d pclk periods after a timestamp "
+                       "write" % step)
+        quiet(case, 20)
+        begin = case.smp.cycle
+        quiet(case, 60)
+        case.at(begin)
+        case.reset(APB, 100000, step * 27100)
+        case.control_at_stream()
+        case.read(m.TIMESTAMP)
+        case.read(m.CTRL)
 
 
 def bridge_parity(case):
@@ -1502,6 +1558,7 @@ def run_reset_sweep():
         case.at(case.t_hi + RESET_SETTLE)
         case.read(m.CHANNEL_MASK)
         case.read(m.CTRL)
+    core_reset_pending_write(case)
     case.smp.until(case.t_hi + QUIET)
     setup(case, settings, pedestals=pedestals, noise=5, text="configure after the sweep")
     physics_traffic(case, rng, 1500, pair_share=0.9, s2_gap=(80, 200))
@@ -1509,6 +1566,30 @@ def run_reset_sweep():
     final_checks(case, exact_search=False)
     reset_at_search_start(case)
     return case
+
+
+# The APB access takes the request toggle on the rising pclk edge after its second
+# falling edge, at least 37.5 ns after the clk edge that starts the reset. The request
+# then needs three clk edges to reach the core, at least 51.8 ns in all, while the
+# core reset has cleared the core at most three clk edges, 21.4 ns, after rst_n falls.
+# A reset up to 25 ns into the access therefore always reaches the core first.
+REFUSED_OFFSET_PS = 25000
+
+
+def core_reset_pending_write(case):
+    """A core reset while a write is pending, with both toggles at 1 before the write,
+    so that the cleared acknowledge matches the new request. The write cannot have been
+    performed, so the access must end with pslverr. Each step starts from an APB reset
+    and one read, which sets both toggles to 1."""
+    case.note("core reset while a write with both toggles at 1 is pending")
+    for step in range(12):
+        offset = step * 2100 + (step * 977) % 700
+        case.reset(APB, 100000)
+        case.read(m.CTRL)
+        case.write_reset(m.CHANNEL_MASK, 0x5A5A5A5A, CORE, offset, 100000,
+                         refused=offset < REFUSED_OFFSET_PS)
+        case.at(case.t_hi + RESET_SETTLE)
+        case.read(m.CHANNEL_MASK)
 
 
 def reset_at_search_start(case):
@@ -1567,6 +1648,8 @@ def run_backpressure():
     toggled_search(case, rng, 0)
     toggled_search(case, rng, 1)
     writes_at_hold_ends(case, rng)
+    ready_pulse_sweep(case)
+    writes_during_hold(case)
     saturated_search(case)
     final_checks(case, exact_search=False, deadline_margin=60000)
     return case
@@ -1657,6 +1740,64 @@ def writes_at_hold_ends(case, rng):
             case.ready.level(1, rng.randint(1, 3))
         case.ready.level(1, 10)
         quiet(case, 12)
+
+
+# Cycles from the last sample of an S2 region to its dequeue and to the first and
+# last bank reads of its search, with a strobe in every cycle and eb_ready high. The
+# values come from a probe of the RTL. The sweep puts a one-cycle eb_ready low pulse
+# on every cycle of a window around each, so the records stay the same whatever the
+# true latencies are.
+SWEEP_EVENTS = (("dequeue", 15), ("first read", 20), ("last read", 531))
+SWEEP_WINDOW = range(-6, 7)
+
+
+def ready_pulse_sweep(case):
+    """A one-cycle eb_ready low pulse on each cycle of a window around the dequeue and
+    the first and last bank reads of a search. The ring is full, and the match of an
+    entry alternates between neighbouring rows of one bank, so a read that is lost or
+    repeated changes the multiplicity. No S1 is written during the sweep."""
+    settings = {
+        "narrow": 1, "wide": 8, "ratio": 33, "s1_threshold": 1800, "s2_threshold": 9000,
+        "s2_area_min": 1000, "drift": (10, 12000), "width": (1, 4), "area": (1950, 0xFFFFFF),
+        "area_ratio": (1, 255), "mult_max": 1023, "pileup": 0,
+    }
+    quiet(case, 600)
+    settle(case, filter_writes(settings) + lane_writes(settings), "settings for the pulse sweep")
+    case.smp.set_mode(0)
+    case.phase("1024 S1s, matching in alternate rows of each bank")
+    for _ in range(128):
+        case.smp.train(4, 1, 2000, 1, 0)
+        case.smp.train(4, 1, 1900, 1, 0)
+    quiet(case, 40)
+    case.smp.until(case.smp.cycle + 1200)
+    for name, delay in SWEEP_EVENTS:
+        for offset in SWEEP_WINDOW:
+            s2_pulse(case, 1500, 30, rise=0)
+            case.phase("eb_ready low %+d cycles from the %s" % (offset, name))
+            pulse = case.smp.cycle + delay + offset
+            quiet(case, 40)
+            case.ready.until(pulse, 1)
+            case.ready.level(0, 1)
+            case.smp.until(case.smp.cycle + 800)
+    case.smp.set_mode(1)
+
+
+def writes_during_hold(case):
+    """eb_ready held low while S1s and S2s end, so that every ring and queue write lands
+    in a held cycle; the searches run after the hold."""
+    quiet(case, 300)
+    case.phase("S1s and S2s ending while eb_ready is held")
+    hold_start = case.smp.cycle
+    for _ in range(3):
+        case.smp.train(20, 1, 2000, 1, 0)
+        quiet(case, 60)
+        s2_pulse(case, 1500, 30, rise=0)
+        quiet(case, 60)
+    quiet(case, 40)
+    case.ready.until(hold_start, 1)
+    case.ready.level(0, case.smp.cycle - hold_start + 200)
+    case.ready.level(1, 10)
+    quiet(case, 1500)
 
 
 def saturated_search(case):
