@@ -188,7 +188,9 @@ Second round
      - Read and pop requests are held until the port takes them; ring and queue writes
        never wait for ready_q and keep ``REN`` low, so ``DOUT`` keeps its word (the kit
        model updates ``DOUT`` only on a read).
-     - ``backpressure``: ready falling at random rows and at the dequeue
+     - ``backpressure``: one-cycle ready drops swept over 13 cycles around the dequeue,
+       the first and the last bank read of 39 searches; S1s and S2s ending while ready is
+       held low
    * - S2
      - An asynchronous core reset clears ``eb_record`` while ``eb_valid`` is still high, so
        the builder takes a zero record.
@@ -196,7 +198,8 @@ Second round
      - Reset assertion is registered on ``clk``: the second synchronizer stage clears
        the output registers by a synchronous load, one edge before the third stage
        clears the rest.
-     - ``core_reset`` and ``reset_sweep``
+     - ``core_reset``: ``rst_n`` falls 0.5, 3, 4 and 6.5 ns after an edge that carries a
+       record, with the port sampled after each edge, mid-cycle and before the next edge
    * - S3
      - A reset of one domain alone clears its toggle, and the other side takes the
        change for a new request or acknowledge.
@@ -204,13 +207,16 @@ Second round
      - Toggle synchronizers are one flop longer than the reset-level synchronizers; the
        core copies request to acknowledge while it sees the APB reset; the APB side ends
        accesses with ``pslverr`` while it sees the core reset.
-     - ``reset_sweep`` and ``apb_reset``
+     - ``apb_reset``: ``presetn`` alone after twelve timestamp writes, stepped through the
+       cycles after each; ``reset_sweep``: ``rst_n`` 0 to 24 ns into twelve writes, which
+       must end with ``pslverr``
    * - S4
      - A timestamp write leaves old S1s valid, so they pair with unrelated S2s.
      - serious
      - A timestamp write empties the ring, discards open regions and makes queued S2s and
        a running search stale.
-     - ``wrap``
+     - ``wrap``: an S1 paired with an S2 behind a timestamp write gives multiplicity
+       zero; twenty queued S2s give stale records
    * - S5
      - A long builder stall in mid-search lets S1s 2^23 samples newer than the S2 match.
      - serious
