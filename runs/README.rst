@@ -10,4 +10,6 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 01   synthesis, LANES 4 and 2     64b3e5f    n/a       n/a       n/a       n/a      n/a   38,683 and 30,199 logic cells
 02   detailed placement           69ee580    -0.800    -18.692   +0.115    n/a      n/a   30,199 logic cells
 03   detailed placement           ddd22cf    +0.210    0.000     +0.080    n/a      n/a   745,383 um2 cells
+04   reset-domain netlist check   1353631    n/a       n/a       n/a       n/a      n/a   3 crossings, each into a synchronizer
+05   gate-level bench, synthesis  ff94475    n/a       n/a       n/a       n/a      n/a   12 runs pass from 3 random starts and all ones
 ==== ============================ ========== ========= ========= ========= ======== ===== ============
