@@ -10,24 +10,25 @@ kit SRAMs and is configured over APB3.
 ![Placed design (run 03): macros dark grey, cells coloured by unit](runs/03_placement.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow through detailed
-placement are complete at full size; clock trees, routing, GDS and the full sign-off
-run are open (see below).
+placement are complete at full size and meet their targets. Clock trees, routing, GDS
+and the full sign-off run are open (see below).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`) and the commit of the
+Each figure names the run that made it (records in `runs/`) and the commit of the
 sources it ran on.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, placed | 7.14 ns, WNS -0.36 ns or better before the tree | WNS +0.210 ns, TNS 0 (ideal clocks) | run 03, `ddd22cf` |
-| hold, slow and fast, placed | met | +0.080 ns slow, +0.049 ns fast (ideal clocks) | run 03, `ddd22cf` |
-| throughput | 1 sample set per strobe at 100 MS/s | 1.0 per strobe, 100.05 MS/s | bench `test=workload`, `ddd22cf` |
-| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | bench `test=workload`, `ddd22cf` |
-| size | about 31,000 cells at the first synthesis | 30,199 logic cells (`LANES` = 2; 38,683 with 4) | run 01, `64b3e5f` |
-| placed size | recorded | 34,694 logic cells synthesized, 745,383 um2 placed | run 03, `ddd22cf` |
-| utilization | 53% routed (52 to 54%) | 55.2% placed, core still at the plan's size | run 03, `ddd22cf` |
-| outline | 1.6:1, west and east edges long | 1.6:1 from the floorplan script | run 03 |
+| core clock at the slow corner, placed | 7.14 ns; WNS -0.36 ns or better before the tree | WNS +0.210 ns, TNS 0 (ideal clocks, placement parasitics, scan flops, clock gates, 5% OCV, 3% uncertainty) | run 03, `ddd22cf` |
+| hold, slow and fast corners, placed | met | +0.080 ns slow, +0.049 ns fast (ideal clocks) | run 03, `ddd22cf` |
+| throughput | 1 sample set per strobe at 100 MS/s | 1.0 per strobe, 100.05 MS/s | bench `test=workload`, `7636a2e` |
+| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | bench `test=workload`, `7636a2e` |
+| size at the first synthesis | about 31,000 logic cells | 30,199 with `LANES` = 2 (38,683 with 4), so `LANES` = 2 | run 01, `64b3e5f` |
+| size after timing fixes | recorded | 34,694 logic cells synthesized, 745,383 um2 of cells placed | run 03, `ddd22cf` |
+| utilization | 53% routed (52 to 54%) | 55.2% placed; the outline is not yet fixed | run 03, `ddd22cf` |
+| outline | 1.6:1, west and east edges long | 1.6:1 from the floorplan script | run 03, `ddd22cf` |
+| gate-level bench | every run from random starts | 12 of 12 on the synthesized netlist from 3 random starts and all ones | run 05, `ff94475` |
 | static IR drop | 3% per rail | not measured | open |
 | sign-off | SIGNOFF PASS | not run in full | open |
 
@@ -35,39 +36,46 @@ sources it ran on.
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and the review table
-  (`doc/design_review.rst`).
-- Bit-exact reference model and case generator (`model/`), generated cases
+- Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`), review
+  table with both review rounds (`doc/design_review.rst`), verification plan
+  (`doc/verification.rst`).
+- Bit-exact reference model and case generator (`model/`) and the generated cases
   (`tests/cases/`).
 - Full-size RTL (`rtl/`), with `LANES` set from the first synthesis.
-- Self-checking testbench (`tb/ftrg_tb.sv`), twelve runs in about 6 s, passing on the
-  RTL. Coverage and both mutant bars pass (`signoff run ... --only
-  bench,coverage,mutants`); the survivors and why they survive are listed in
-  `doc/verification.rst`.
-- Four-state reset check (`tb/run_reset_xcheck.sh`, Icarus).
+- Self-checking testbench (`tb/ftrg_tb.sv`): twelve runs in about 7 s, passing on the
+  RTL and on the synthesized netlist. Coverage and both mutant bars pass; each
+  survivor and why no port can see it is listed in `doc/verification.rst`.
+- Own checks: the four-state reset simulation (`tb/run_reset_xcheck.sh`, Icarus), the
+  reset-domain netlist check (`flow/check_reset_domains.tcl`) and the floorplan and
+  scan target check (`flow/check_floorplan.tcl`). Each was seen to fail on a bad input.
 - Constraints for the `func` and `shift` modes (`flow/ftrg_func.sdc`,
-  `flow/ftrg_shift.sdc`) and the flow through detailed placement, with the floorplan and
-  scan target check (`flow/check_floorplan.tcl`).
+  `flow/ftrg_shift.sdc`) and the flow through detailed placement.
 
 Open:
 
-- Clock trees, routing, fill, GDS, hand-off views and the full sign-off run.
-- The outline is not fixed yet: the core is still sized for the plan's 690,000 um2 of
-  cells, so placed utilization is 55.2%.
+- Clock trees, routing, fill, GDS, hand-off views, `make signoff` and the full sign-off
+  run. Global routing of the first trials overflowed on Metal4 where buses cross the
+  macro column, which leaves no vertical track on Metal2 to Metal4; the fix moves the
+  units that talk across the column into the side columns.
+- The outline: the core is still sized for the plan's 690,000 um2 of cells, so the
+  placed utilization is 55.2%.
 - RTL freeze.
-- The literal R3 case (an S1 and an S2 2^24 + 5,000 samples apart) and the age-based
-  stale rule need 2^23 to 2^24 samples and are not run; see `doc/verification.rst`.
+- Not run, because each needs 2^23 to 2^24 strobes (40 to 85 s of simulation against a
+  budget of 40 s for all runs): the literal R3 case, ageing at a toggle of timestamp
+  bit 23, and the age-based stale rule of review case S5.
+- One further mutant draw (`--seed 3`) reaches 24 of 30 against the bar of 26; its
+  survivors are in `doc/verification.rst`.
 
 ## Using the repository
 
 The tools are those of the machine: `signoff` (the project's sign-off command, which
 judges every result and is required), Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT` and the
-flow's platform files in `$FLOW_HOME`.
+Icarus Verilog 13, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT` and
+the flow's platform files in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with the floorplan check, `signoff run --early` on the placed database, and the four-state reset check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`; the flow through global placement with the floorplan check; `signoff run --early` on the placed database; the reset-domain check; the four-state reset check |
 | `make place` | synthesis to detailed placement in `build/flow/`, then the floorplan check |
 | `make count` | logic cells of the first synthesis for both `LANES` values |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
@@ -80,7 +88,7 @@ committed files. A stage reruns only when the content of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | testbench, reset check and generated cases |
 | `model/` | reference model and case generator |
-| `flow/` | Yosys and OpenROAD stage scripts, SDCs, floorplan check |
+| `flow/` | Yosys and OpenROAD stage scripts, SDCs and own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, review table, verification plan |
 | `runs/` | run table and records |
