@@ -1,7 +1,7 @@
 # Filefish-TRG build
 
 SHELL := /bin/bash
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := gds
 
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
@@ -17,7 +17,7 @@ RTL_FILES = $(call design_field,files)
 RTL_INCLUDES = $(call design_field,inc)
 
 # ---------------------------------------------------------------------------------------------------
-# Physical flow through placement
+# Physical flow
 # ---------------------------------------------------------------------------------------------------
 
 RUN_STAGE = FTRG_OUT=$(FLOW_DIR) FTRG_TOP="$(TOP)" FTRG_RTL="$(RTL_FILES)" FTRG_INC="$(RTL_INCLUDES)" \
@@ -25,7 +25,8 @@ RUN_STAGE = FTRG_OUT=$(FLOW_DIR) FTRG_TOP="$(TOP)" FTRG_RTL="$(RTL_FILES)" FTRG_
 SESSION = flow/settings.tcl flow/common.tcl
 
 .PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
-  check-floorplan check-floorplan-placed ci-place count clean-flow
+  scan_stitch cts cts_shift global_route detail_route finish route gds views signoff signoff-checks \
+  check-floorplan check-floorplan-placed check-floorplan-routed ci-place count clean-flow
 
 flow-inputs:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
@@ -66,6 +67,89 @@ detail_place: repair_shift
 
 place: detail_place check-floorplan-placed
 
+scan_stitch: detail_place
+	@$(RUN_STAGE) scan_stitch $(FLOW_DIR)/8_scan_stitch.odb $(FLOW_DIR)/7_detail_place.odb flow/scan_stitch.tcl \
+	  flow/chains.tcl $(SESSION) flow/ftrg_func.sdc -- $(OPENROAD) flow/scan_stitch.tcl
+
+cts: scan_stitch
+	@$(RUN_STAGE) cts $(FLOW_DIR)/9_cts.odb $(FLOW_DIR)/8_scan_stitch.odb flow/cts.tcl $(SESSION) \
+	  flow/ftrg_func.sdc -- $(OPENROAD) flow/cts.tcl
+
+cts_shift: cts
+	@$(RUN_STAGE) cts_shift $(FLOW_DIR)/9_cts_shift.odb $(FLOW_DIR)/9_cts.odb flow/cts_shift.tcl $(SESSION) \
+	  flow/ftrg_shift.sdc -- $(OPENROAD) flow/cts_shift.tcl
+
+global_route: cts_shift
+	@$(RUN_STAGE) global_route $(FLOW_DIR)/10_global_route.odb $(FLOW_DIR)/9_cts_shift.odb flow/global_route.tcl \
+	  $(SESSION) flow/ftrg_func.sdc -- $(OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	@$(RUN_STAGE) detail_route $(FLOW_DIR)/11_detail_route.odb $(FLOW_DIR)/10_global_route.odb \
+	  flow/detail_route.tcl $(SESSION) -- $(OPENROAD) flow/detail_route.tcl
+
+finish: detail_route
+	@$(RUN_STAGE) finish $(FLOW_DIR)/final.odb $(FLOW_DIR)/11_detail_route.odb flow/finish.tcl $(SESSION) \
+	  flow/ftrg_func.sdc -- $(OPENROAD) flow/finish.tcl
+
+route: finish check-floorplan-routed
+
+# Kit views for the GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = $(call design_field,macros)
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+KLAYOUT ?= klayout
+
+gds: finish
+	@$(RUN_STAGE) gds $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def flow/stream.py $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(PLATFORM_DIR)/sg13g2.map $(LEF_FILES) $(GDS_FILES) -- $(KLAYOUT) -zz -r flow/stream.py \
+	  -rd design=$(TOP) -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$(FLOW_DIR)/final.gds \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)"
+
+# Hand-off views: GDS, LEF, Liberty and SPEF at each corner, netlist and constraints of each mode
+# Each corner has a session of its own, since a session with both gives the fast model the slow
+# corner's clock to output.
+VIEWS_DIR = $(FLOW_DIR)/views
+views: gds
+	@$(RUN_STAGE) views_slow $(VIEWS_DIR)/ftrg_top_slow.lib $(FLOW_DIR)/final.odb flow/views.tcl $(SESSION) \
+	  flow/ftrg_func.sdc -- env FTRG_CORNER=slow $(OPENROAD) flow/views.tcl
+	@$(RUN_STAGE) views_fast $(VIEWS_DIR)/ftrg_top_fast.lib $(FLOW_DIR)/final.odb flow/views.tcl $(SESSION) \
+	  flow/ftrg_func.sdc -- env FTRG_CORNER=fast $(OPENROAD) flow/views.tcl
+	@for mode in func shift; do \
+	  $(RUN_STAGE) sdc_$$mode $(VIEWS_DIR)/ftrg_top_$$mode.sdc $(FLOW_DIR)/final.odb flow/write_sdc.tcl \
+	    $(SESSION) flow/ftrg_$$mode.sdc -- env FTRG_MODE=$$mode $(OPENROAD) flow/write_sdc.tcl || exit 1; \
+	done
+	@cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/ftrg_top.gds
+	@cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/ftrg_top.v
+	@ls $(VIEWS_DIR)
+
+# Full sign-off from a clean build
+# The project's own checks cover what the signoff command does not measure. Each runs even when an
+# earlier one fails, and the target fails if any of them does.
+SIGNOFF_RUN_JOBS ?= 8
+OWN_CHECKS = \
+  "$(MAKE) --no-print-directory check-floorplan-routed" \
+  "$(MAKE) --no-print-directory check-reset-domains" \
+  "tb/run_reset_xcheck.sh"
+
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@failed=""; \
+	signoff run signoff/ftrg.toml -j $(SIGNOFF_RUN_JOBS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  $$check || failed="$$failed [$$check]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
+
 # Hold a placed database to the floorplan and scan targets
 CHECK_DB ?= $(FLOW_DIR)/5_global_place.odb
 check-floorplan:
@@ -78,6 +162,9 @@ check-floorplan:
 
 check-floorplan-placed:
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/7_detail_place.odb
+
+check-floorplan-routed:
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/final.odb
 
 # Continuous integration: the flow through global placement and its floorplan check
 ci-place: global_place

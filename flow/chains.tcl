@@ -250,12 +250,30 @@ proc q_net {inst} {
   return $net
 }
 
-# Wire one chain from scan_in to scan_out
+# Buffer that repair placed at a port, if the port net holds nothing else
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Wire one chain from scan_in to scan_out, through the port buffers where repair has placed them
 proc stitch_chain {index units} {
   set block [ord::get_db_block]
   set input [$block findBTerm "scan_in\[$index\]"]
   set output [$block findBTerm "scan_out\[$index\]"]
-  set previous [$input getNet]
+  set input_buffer [port_buffer $input]
+  if {$input_buffer ne ""} {
+    set previous [[$input_buffer findITerm X] getNet]
+  } else {
+    set previous [$input getNet]
+  }
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_$index"]
     $input connect $previous
@@ -269,6 +287,14 @@ proc stitch_chain {index units} {
       set previous [q_net $inst]
       incr length
     }
+  }
+
+  set output_buffer [port_buffer $output]
+  if {$output_buffer ne ""} {
+    set buffer_input [$output_buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    return $length
   }
 
   # Free scan_out from its tie cell
@@ -297,6 +323,32 @@ proc stitch_chain {index units} {
   return $length
 }
 
+# Remove buffers and delay cells that restitching left without loads
+proc remove_dangling_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "$removed buffers without loads removed"
+}
+
 # Stitch every chain in the given order of units
 proc stitch_chains {units} {
   global core_chains apb_chain core_clock apb_clock
@@ -318,4 +370,21 @@ proc stitch_chains {units} {
   lappend lengths [stitch_chain $apb_chain [lindex [cut_chains $apb_units 1] 0]]
   puts "scan chain lengths: $lengths"
   return $lengths
+}
+
+# Restitch every chain along a serpentine over the placed registers, in bands of scan_band_height
+proc stitch_by_location {} {
+  global scan_band_height
+  set keyed {}
+  foreach unit [scan_units [scan_domains]] {
+    lassign [[lindex $unit 2 0] getLocation] x y
+    set band [expr {int([ord::dbu_to_microns $y] / $scan_band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $unit]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return [stitch_chains $ordered]
 }

@@ -225,3 +225,186 @@ proc report_timing_summary {title} {
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
 }
+
+# Remove strings of rebuffer cells that setup repair leaves on side paths. Such a string can run to
+# dozens of single-fanout buffers and then becomes the critical path itself.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+      continue
+    }
+    set linked 0
+    foreach pin {A X} {
+      foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $inst && [string match rebuffer* [$other getName]]
+            && [[$other getMaster] getName] eq "sg13g2_buf_1"} {
+          set linked 1
+        }
+      }
+    }
+    if {$linked} {
+      lappend names [$inst getName]
+    }
+  }
+  puts "[llength $names] chained rebuffer cells removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
+
+# Put each tie cell that drives a macro pin beside that pin, just outside the halo on the pin's side.
+# The placer spreads tie cells like any other, and a tie that lands in another channel costs a wire
+# around the macro column.
+proc place_macro_ties {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set gap [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set pin $load
+        }
+      }
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    set macro [[$pin getInst] getBBox]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMax] <= ([$macro yMin] + [$macro yMax]) / 2} {
+      set y [expr {[$macro yMin] - $gap}]
+    } else {
+      set y [expr {[$macro yMax] + $gap}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "$moved tie cells placed at their macro pins"
+}
+
+# Give each net that crosses the macro column a buffer in a side column for every group of loads that
+# lies beyond a macro from its driver. The SRAMs leave no vertical track on Metal2 to Metal4, and the
+# global router, left to itself, runs such nets straight over them. From a buffer in a side column
+# each part of the net has a clear route: along one channel, or up or down one column.
+proc buffer_crossings {buffer_cell} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set left [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $halo}]
+  set right [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $halo}]
+  set bottoms [lsort -integer [lmap box $boxes {$box yMin}]]
+  set tops [lsort -integer [lmap box $boxes {$box yMax}]]
+  set west_x [expr {$left - [ord::microns_to_dbu 5.0]}]
+  set east_x [expr {$right + [ord::microns_to_dbu 5.0]}]
+
+  # Place of a point: west, east, or the channel over the macro column, counted by the macros below
+  set place_of {{x y} {
+    upvar 1 left left right right bottoms bottoms
+    if {$x < $left} {
+      return west
+    } elseif {$x > $right} {
+      return east
+    }
+    set channel 0
+    foreach bottom $bottoms {
+      if {$y > $bottom} {
+        incr channel
+      }
+    }
+    return $channel
+  }}
+
+  set inserted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || [string match clknet* $name] || [string match delaynet* $name]
+        || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set groups [dict create]
+    set skip 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y [apply $place_of $x [$box yMin]]]
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+        set skip 1
+      }
+      set place [apply $place_of $x [$box yMin]]
+      if {$place in {west east}} {
+        # Loads in a side column are grouped by the channel band they face
+        set band 0
+        foreach bottom $bottoms {
+          if {$y > $bottom} {
+            incr band
+          }
+        }
+        set place "$place$band"
+      }
+      dict lappend groups $place [list $iterm $x $y]
+    }
+    if {$driver eq "" || $skip} {
+      continue
+    }
+    lassign $driver driver_x driver_y driver_place
+    set driver_band 0
+    foreach bottom $bottoms {
+      if {$driver_y > $bottom} {
+        incr driver_band
+      }
+    }
+    dict for {place members} $groups {
+      if {[string is integer $place]} {
+        # Loads over the macro column, in a channel of their own
+        if {$place == $driver_place || ($driver_place in {west east} && $place == $driver_band)} {
+          continue
+        }
+        set column [expr {$driver_place eq "west" || ($driver_place ne "east"
+          && $driver_x - $left < $right - $driver_x) ? $west_x : $east_x}]
+        set sum 0
+        foreach member $members {
+          incr sum [lindex $member 2]
+        }
+        set location [list $column [expr {$sum / [llength $members]}]]
+      } else {
+        # Loads in a side column, driven from a channel in another band
+        if {![string is integer $driver_place] || [string range $place 4 end] == $driver_band} {
+          continue
+        }
+        set column [expr {[string match west* $place] ? $west_x : $east_x}]
+        set location [list $column $driver_y]
+      }
+      set pins [lmap member $members {get_pins "[[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]"}]
+      set net_option [expr {[llength $pins] > 1 ? [list -net [get_nets $name]] : {}}]
+      insert_buffer -buffer_cell $buffer_cell {*}$net_option -load_pins $pins \
+        -location [lmap value $location {ord::dbu_to_microns $value}] \
+        -buffer_name crossing_$inserted -net_name crossing_net_$inserted
+      incr inserted
+    }
+  }
+  puts "$inserted buffers placed in the side columns for nets across the macro column"
+}

@@ -58,7 +58,9 @@ foreach key [array names macro] {
 }
 set core_area [expr {($planned_cell_area + $macro_area) / $target_utilization}]
 set die_width [expr {[snap [expr {sqrt($core_area / $aspect_ratio)}] $track_pitch_x] + 2 * $core_margin_x}]
-set die_height [expr {$aspect_ratio * $die_width}]
+# Keep the north edge on the manufacturing grid, where the north pins are drawn
+set grid [microns [[ord::get_db_tech] getManufacturingGrid]]
+set die_height [snap [expr {$aspect_ratio * $die_width}] $grid]
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
@@ -140,7 +142,6 @@ proc pin_edge {master} {
 }
 
 # Place macros from north to south
-set grid [microns [[ord::get_db_tech] getManufacturingGrid]]
 set macro_left [snap [expr {$core_left + $west_column_width + $macro_halo}] $track_pitch_x]
 set macro_right $macro_left
 set y [expr {$core_top - $rounding_margin}]
@@ -260,6 +261,9 @@ proc add_region {name box prefixes} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     set inst_name [plain_name $inst]
     foreach prefix $prefixes {
       if {[string first $prefix. $inst_name] == 0} {
@@ -277,10 +281,12 @@ proc add_region {name box prefixes} {
 
 add_region west [list $core_left $core_bottom [expr {$core_left + $west_column_width}] $core_top] \
   $region_units(west)
+add_region east_north [list $east_column_left $channel_top(c2) $core_right $core_top] \
+  $region_units(east_north)
 add_region east_south [list $east_column_left $core_bottom $core_right $channel_top(c2)] \
   $region_units(east_south)
 
-# Put each lane beside the pin edges of its banks
+# Put each lane and the tie cells of its banks beside the pin edges of its banks
 set lanes {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_lane\[([0-9]+)\]\.} [plain_name $inst] -> lane] && $lane ni $lanes} {
@@ -305,12 +311,14 @@ for {set index 0} {$index < [llength $macro_stack]} {incr index} {
 foreach lane [lsort -integer $lanes] {
   set low {}
   set high {}
+  set units [list "u_lane\[$lane\]"]
   for {set bank [expr {$lane * $banks_per_lane}]} {$bank < ($lane + 1) * $banks_per_lane} {incr bank} {
     lappend low [lindex $lane_span($bank) 0]
     lappend high [lindex $lane_span($bank) 1]
+    lappend units "u_bank\[$bank\]"
   }
   add_region lane$lane [list $macro_left [tcl::mathfunc::min {*}$low] $macro_right \
-    [tcl::mathfunc::max {*}$high]] [list "u_lane\[$lane\]"]
+    [tcl::mathfunc::max {*}$high]] $units
 }
 
 write_stage 2_floorplan

@@ -25,7 +25,12 @@ foreach port {scan_en test_mode} {
 }
 
 # Repair slew, capacitance and fanout
+# Case analysis holds scan_en and test_mode in both modes, so repair would leave their nets, which reach
+# every scan flop and clock gate, on one buffer. The two ports are released for this repair alone.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 report_timing_summary "after design repair"
 
 # Repair setup, then hold, at both corners

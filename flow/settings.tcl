@@ -38,7 +38,7 @@ set abc_load_pf 0.006
 # Outline
 # The planned cell area is the standard cell area expected on the routed design. It alone sizes the
 # core, so it is the figure to change when the outline is fixed at the target utilization.
-set planned_cell_area 690000.0
+set planned_cell_area 840000.0
 set target_utilization 0.53
 set aspect_ratio 1.6
 set site CoreSite
@@ -84,8 +84,12 @@ set side_pin_layer Metal3
 set north_pin_layers {Metal2 Metal4}
 
 # Unit regions
+# The SRAMs leave no vertical track over the macro column, so every unit that talks across it stands
+# in a side column: the ring, which drives the bank pins, and the operand registers, which take the S2
+# record from the queue and the lane configuration from the register bank.
 set region_units(west) {u_input u_sum}
-set region_units(east_south) {u_reduce u_out}
+set region_units(east_north) {u_ring u_regs u_apb}
+set region_units(east_south) {u_reduce u_out u_search.operand[0] u_search.operand[1]}
 
 # Power grid
 # The SRAM straps repeat every 12 um, so that each VDD!, VDDARRAY! and VSS! section of the 64x64 queue,
@@ -117,6 +121,32 @@ set port_buffer_cell sg13g2_buf_4
 set repair_max_slew 0.5
 set setup_margin 0.0
 set hold_margin 0.05
+
+# Clock tree
+# The Liberty fanout limit of 8 holds on clock nets too, so a leaf buffer takes at most eight sinks.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set tree_hold_margin 0.10
+
+# Routing
+# Metal2 and Metal3 keep most of their tracks free in global routing, so that the detailed router finds
+# room for pin access and does not crowd Metal2.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_congestion_iterations 20
+set route_end_iteration 40
+
+# Views
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The kit's extraction rules are nominal. The slow and fast views take the spread of its other rule sets.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
 
 # Floorplan and scan checks
 set utilization_limits {0.52 0.54}

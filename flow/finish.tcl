@@ -1,0 +1,26 @@
+# Final database and netlist
+source flow/common.tcl
+
+open_kit
+read_stage 11_detail_route
+set ::clock_tree_built 1
+read_constraints flow/ftrg_func.sdc
+
+# Check the routed layout
+connect_supplies
+check_supplies
+check_placement -verbose
+check_antennas -report_file $flow_dir/reports/antenna_final.rpt
+
+# Write the database and netlists before any extraction, which drops the router's patches
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -remove_cells $fill_cells $flow_dir/final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $flow_dir/final_power.v
+puts "wrote $flow_dir/final.odb, final.def, final.v and final_power.v"
+
+# Report timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+report_timing_summary "after routing, nominal extraction"
+report_design_area

@@ -1,0 +1,56 @@
+# Global routing
+source flow/common.tcl
+
+open_kit
+read_stage 9_cts_shift
+set_dont_use $placed_dont_use
+set ::clock_tree_built 1
+read_constraints flow/ftrg_func.sdc
+file mkdir $flow_dir/reports
+set block [ord::get_db_block]
+
+# Release the placement regions
+# Every unit has its place by now, and a fence would keep the antenna diodes away from pins inside it.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Buffer the nets that cross the macro column in the side columns
+buffer_crossings $port_buffer_cell
+detailed_placement
+check_placement -verbose
+
+# Route the clock nets with the default rule
+# With a wider rule on the tree's nets, the router retries the whole congestion loop once for each
+# clock net that it has to relax, which took over 20 minutes here.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Keep going on overflow, so that the run reaches sign-off. The overflow is reported here and the
+# detailed router and the routing check then show where it stays.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+
+# Repair antennas
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_antennas -report_file $flow_dir/reports/antenna_global_route.rpt
+connect_supplies
+check_supplies
+check_placement -verbose
+
+# Report on the global routes
+estimate_parasitics -global_routing
+report_timing_summary "after global routing"
+report_design_area
+write_stage 10_global_route
