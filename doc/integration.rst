@@ -61,8 +61,8 @@ VDD    61.48 um          75.6 um      2.2 um         17
 ====== ================= ============ ============== ===============
 
 You must feed the block from horizontal TopMetal2 straps of the chip's grid, with a
-TopVia2 at every crossing with a TopMetal1 strap of the same net. The block's static IR
-drop was analysed with feed points at exactly these crossings:
+TopVia2 at every crossing with a TopMetal1 strap of the same net. The block's sign-off
+configuration feeds its static IR drop analysis at exactly these crossings:
 
 ====== =========================================== ==========================
 net    TopMetal2 strap centres (y, block origin)   feed points

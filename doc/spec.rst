@@ -449,15 +449,33 @@ freeze.
     west: smp_data, smp_strobe              east: eb_record, eb_valid, eb_ready
 
 The macro area is 519,479 um2 (one 702.83 x 136.97 um two-port macro, four 784.48 x
-118.78 um banks and one 784.48 x 64.36 um queue). With about 690,000 um2 of cells
-after the clock tree and repair, 53% gives a core of about 2.28 mm2, or about 1,190 um
-by 1,910 um at 1.6:1. The macro column is 784 um wide with 20 um halos. The west column
+118.78 um banks and one 784.48 x 64.36 um queue). The plan estimated about 690,000 um2
+of cells after the clock tree and repair. The RTL of the freeze gives 843,883 um2 after
+the tree and repair, and the core is sized from that figure for 53%:
+
+=========== ============================= ============
+item        size                          area
+=========== ============================= ============
+die         1,285.92 um by 2,057.47 um    2.6457 mm2
+core        1,265.76 um by 2,033.64 um    2.5741 mm2
+=========== ============================= ============
+
+The core starts 10.08 um and 11.34 um inside the die, whole sites and rows from its
+edges. The routed utilization is measured by ``flow/check_floorplan.tcl`` on the final
+database. The macro column is 784 um wide with 20 um halos. The west column
 is about 250 um wide and holds ``u_input`` and ``u_sum`` (about 8,500 cells and the 513
-sample pins). The east column is about 115 um wide and holds ``u_apb`` and ``u_regs`` at
-its north end and ``u_reduce`` and ``u_out`` beside the event-builder pins. Of the
-1,910 um height the macros take 676 um and the halos about 240 um. At 60% density
-C1 needs about 370 um and C2 and C3 about 186 um each. By the unit estimates the west
-column is then about 60% full, the channels about 45% and the east column about 50%.
+sample pins). The east column takes the rest of the width, about 190 um. Its north end
+holds ``u_apb``, ``u_regs`` and ``u_ring``, and its middle holds ``u_reduce``, ``u_out``
+and the S2 operand registers of both lanes, beside the event-builder pins. Of the
+height the macros take 676 um and the halos about 240 um. At 60% density C1 needs
+about 370 um and C2 and C3 about 186 um each, and the rest of the height goes to C1.
+
+The ring and the operand registers sit in the east column because every bus between C1
+and the lane channels must pass a macro row there: the SRAMs leave no vertical track on
+Metal2 to Metal4 and Metal5 runs horizontally, so a bus from C1 that reaches a lane
+through the macro column has nowhere to go. In the first trial placements (ring and
+operands in C1) global routing overflowed by about 10,800 on Metal4 over the macro
+rows.
 
 Each lane sits in the channel beside its bank's pin edge, with its ``DOUT`` capture
 registers along that edge. Vertical traffic (ring write data, bank read addresses, the
@@ -473,6 +491,12 @@ over each SRAM, crossing its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 ``VDDARRAY!`` joins ``VDD``. The block's supply pins are on TopMetal1, and nothing is
 drawn on TopMetal2, which belongs to the chip. Static IR drop is at most 3% on each
 rail. Signals route on Metal1 to Metal5.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ddd22cf``. Any later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 Size
 ----
