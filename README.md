@@ -26,8 +26,8 @@ sources it ran on.
 | full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | bench `test=workload`, `7636a2e` |
 | size at the first synthesis | about 31,000 logic cells | 30,199 with `LANES` = 2 (38,683 with 4), so `LANES` = 2 | run 01, `64b3e5f` |
 | size after timing fixes | recorded | 34,694 logic cells synthesized, 745,383 um2 of cells placed | run 03, `ddd22cf` |
-| utilization | 53% routed (52 to 54%) | 55.2% placed; the outline is not yet fixed | run 03, `ddd22cf` |
-| outline | 1.6:1, west and east edges long | 1.6:1 from the floorplan script | run 03, `ddd22cf` |
+| utilization | 53% routed (52 to 54%) | 53.0% after the tree and repair (843,883 um2 of cells and 519,478 um2 of macros over the core); routed figure open | flow trial of `ddd22cf` at `0ffaeaa` |
+| outline | 1.6:1, west and east edges long, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um (2.5741 mm2) | `5af0578` |
 | gate-level bench | every run from random starts | 12 of 12 on the synthesized netlist from 3 random starts and all ones | run 05, `ff94475` |
 | static IR drop | 3% per rail | not measured | open |
 | sign-off | SIGNOFF PASS | not run in full | open |
@@ -50,6 +50,8 @@ Closed:
   scan target check (`flow/check_floorplan.tcl`). Each was seen to fail on a bad input.
 - Constraints for the `func` and `shift` modes (`flow/ftrg_func.sdc`,
   `flow/ftrg_shift.sdc`) and the flow through detailed placement.
+- RTL freeze at `ddd22cf`; the outline is fixed with it (see the table and
+  `doc/spec.rst`).
 
 Open:
 
@@ -57,9 +59,6 @@ Open:
   run. Global routing of the first trials overflowed on Metal4 where buses cross the
   macro column, which leaves no vertical track on Metal2 to Metal4; the fix moves the
   units that talk across the column into the side columns.
-- The outline: the core is still sized for the plan's 690,000 um2 of cells, so the
-  placed utilization is 55.2%.
-- RTL freeze.
 - Not run, because each needs 2^23 to 2^24 strobes (40 to 85 s of simulation against a
   budget of 40 s for all runs): the literal R3 case, ageing at a toggle of timestamp
   bit 23, and the age-based stale rule of review case S5.
