@@ -13,7 +13,7 @@ check_supplies
 check_placement -verbose
 
 # Route
-detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration \
-  -top_routing_layer [lindex $signal_layers end] -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $flow_dir/reports/antenna_detail_route.rpt
 write_stage 11_detail_route

@@ -1,5 +1,6 @@
 include = "signoff/ftrg.limits.toml"
 design = "design.json"
+patience = 3
 
 [vars]
 flow = "build/flow"
