@@ -274,11 +274,17 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > [$block getMaxRoutingLayer]} {
-        incr top_metal2
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+
+  # Walk the routed wire, which has no list of shapes in Tcl
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$block getMaxRoutingLayer]} {
+      incr top_metal2
     }
   }
 }
