@@ -13,4 +13,5 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 04   reset-domain netlist check   1353631    n/a       n/a       n/a       n/a      n/a   3 crossings, each into a synchronizer
 05   gate-level bench, synthesis  ff94475    n/a       n/a       n/a       n/a      n/a   12 runs pass from 3 random starts and all ones
 06   clock trees, global route    0ffaeaa    +0.040    0.000     +0.080    171      n/a   843,883 um2 cells, 53.0%
+07   routed, full sign-off        4c76018    -1.985    -5.21     -0.346    171      20    856,781 um2 cells, 53.5%
 ==== ============================ ========== ========= ========= ========= ======== ===== ============
