@@ -7,11 +7,13 @@ ring for S1s within the drift window. Each search ends in one 128-bit trigger re
 for the event builder. The block is hardened flat on IHP SG13G2 at 140 MHz with six
 kit SRAMs and is configured over APB3.
 
-![Placed design (run 03): macros dark grey, cells coloured by unit](runs/03_placement.png)
+![Routed design (run 07): macros dark grey, cells coloured by unit](runs/07_routed.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow through detailed
-placement are complete at full size and meet their targets. Clock trees, routing, GDS
-and the full sign-off run are open (see below).
+placement are complete at full size and meet their targets. The first routed layout
+has been through a full sign-off run (run 07): most checks pass, and antenna,
+electrical, slack, routing and LVS fail. Each miss stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -26,11 +28,12 @@ sources it ran on.
 | full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | bench `test=workload`, `7636a2e` |
 | size at the first synthesis | about 31,000 logic cells | 30,199 with `LANES` = 2 (38,683 with 4), so `LANES` = 2 | run 01, `64b3e5f` |
 | size after timing fixes | recorded | 34,694 logic cells synthesized, 745,383 um2 of cells placed | run 03, `ddd22cf` |
-| utilization | 53% routed (52 to 54%) | 53.0% after the tree and repair (843,883 um2 of cells and 519,478 um2 of macros over the core); routed figure open | flow trial of `ddd22cf` at `0ffaeaa` |
+| utilization | 53% routed (52 to 54%) | 53.5% routed (856,781 um2 of cells and 519,478 um2 of macros over the core) | run 07, `4c76018` |
 | outline | 1.6:1, west and east edges long, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um (2.5741 mm2) | `5af0578` |
 | gate-level bench | every run from random starts | 12 of 12 on the synthesized netlist from 3 random starts and all ones | run 05, `ff94475` |
-| static IR drop | 3% per rail | not measured | open |
-| sign-off | SIGNOFF PASS | not run in full | open |
+| static IR drop | 3% per rail | 0.23% VDD, 0.18% VSS at 170 feed points each | run 07, `4c76018` |
+| routed timing, slow corner | setup and hold met in both modes | setup -1.985 ns (14 endpoints), recovery -1.325 ns, hold -0.346 ns slow and -0.204 ns fast | run 07, `4c76018` |
+| sign-off | SIGNOFF PASS | not signed off: antenna, electrical, slack, routing (28 Metal4 shorts) and LVS (one short) fail | run 07, `4c76018` |
 
 ## What is closed and what is open
 
@@ -55,10 +58,14 @@ Closed:
 
 Open:
 
-- Clock trees, routing, fill, GDS, hand-off views, `make signoff` and the full sign-off
-  run. Global routing of the first trials overflowed on Metal4 where buses cross the
-  macro column, which leaves no vertical track on Metal2 to Metal4; the fix moves the
-  units that talk across the column into the side columns.
+- Sign-off of the routed layout (run 07): antenna repair on the routed database, a
+  reset buffer tree for the recovery paths, hold on the scan data pins in functional
+  mode, the queue's record and write-enable nets, the Metal4 shorts beside the macro
+  straps, one LVS short, and zero global-route overflow before detailed routing (171
+  now). The DRC result of that run was not in when this file was written.
+- `make signoff` from a clean checkout has not yet run to its end in one go: run 07
+  resumed from the clock-tree database in a copy of the build folder.
+- The scan shift simulation through every chain.
 - Not run, because each needs 2^23 to 2^24 strobes (40 to 85 s of simulation against a
   budget of 40 s for all runs): the literal R3 case, ageing at a toggle of timestamp
   bit 23, and the age-based stale rule of review case S5.
@@ -76,6 +83,8 @@ the flow's platform files in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`; the flow through global placement with the floorplan check; `signoff run --early` on the placed database; the reset-domain check; the four-state reset check |
 | `make place` | synthesis to detailed placement in `build/flow/`, then the floorplan check |
+| `make gds`, `make views` | routing, fill and the GDS with the SRAMs merged; LEF, Liberty (slow and fast), netlist, SPEF and SDC |
+| `make signoff` | rebuilds from a clean build folder, then runs `signoff` in full and the own checks |
 | `make count` | logic cells of the first synthesis for both `LANES` values |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
