@@ -34,7 +34,7 @@ structure    pass    ``paddr[1:0]`` listed as unread
 crossings    pass    8 of 8
 placement    pass
 macros, grid pass
-power        pass
+power        pass    88.1 mW on the workload (typical corner)
 ir           pass    0.23% on VDD and 0.18% on VSS at the 170 feed points of each net
 corners      pass
 parasitics   pass
@@ -53,9 +53,17 @@ slack        fail    setup -1.985 ns (14 endpoints, ``u_input`` capture to diffe
                      (475 and 571 endpoints, in both modes)
 routing      fail    28 Metal4 shorts with the supply on five nets near x = 960 um
 lvs          fail    one short: VDD, VSS and ``net7549`` at a tap beside ``u_search``
-drc          open    the kit's deck with its extra rules had not finished when this
-                     record was written
+drc          pass    no marker from the kit's deck with its extra rules (33 minutes);
+                     density was not checked
+goals        pass    ``search_lane_cycles`` 1,024 and the bench figures
+record       error   ``runs/signoff.csv`` had no row yet
 ============ ======= ==============================================================
+
+Power on the workload at the typical corner is 88.1 mW: 36.8 mW in the clock network,
+37.6 mW sequential, 9.2 mW combinational and 4.4 mW in the SRAMs. The run ended::
+
+    SIGNOFF FAIL ftrg (not signed off): 24 passed; failed: routing, antenna, lvs, slack,
+    electrical, record; not applicable: frozen, rebuilt, levels, faults
 
 Every miss stands in ``signoff/pending`` with its figure. The causes are for the next
 round: antenna repair on the routed database; a proper reset buffer tree for the

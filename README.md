@@ -33,7 +33,9 @@ sources it ran on.
 | gate-level bench | every run from random starts | 12 of 12 on the synthesized netlist from 3 random starts and all ones | run 05, `ff94475` |
 | static IR drop | 3% per rail | 0.23% VDD, 0.18% VSS at 170 feed points each | run 07, `4c76018` |
 | routed timing, slow corner | setup and hold met in both modes | setup -1.985 ns (14 endpoints), recovery -1.325 ns, hold -0.346 ns slow and -0.204 ns fast | run 07, `4c76018` |
-| sign-off | SIGNOFF PASS | not signed off: antenna, electrical, slack, routing (28 Metal4 shorts) and LVS (one short) fail | run 07, `4c76018` |
+| power | recorded | 88.1 mW on the workload, typical corner | run 07, `4c76018` |
+| DRC | no marker | no marker, main and extra rules | run 07, `4c76018` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; antenna, electrical, slack, routing (28 Metal4 shorts) and LVS (one short) fail | run 07, `4c76018` |
 
 ## What is closed and what is open
 
@@ -62,7 +64,7 @@ Open:
   reset buffer tree for the recovery paths, hold on the scan data pins in functional
   mode, the queue's record and write-enable nets, the Metal4 shorts beside the macro
   straps, one LVS short, and zero global-route overflow before detailed routing (171
-  now). The DRC result of that run was not in when this file was written.
+  now).
 - `make signoff` from a clean checkout has not yet run to its end in one go: run 07
   resumed from the clock-tree database in a copy of the build folder.
 - The scan shift simulation through every chain.
