@@ -70,3 +70,8 @@ round: antenna repair on the routed database; a proper reset buffer tree for the
 recovery paths; hold repair that sees the scan data pins in functional mode; the
 queue's record and write-enable nets, which cross the east column; and the Metal4
 shorts where crossing buffers sit beside the macro straps.
+
+The main figures were then recorded from the same routed copy with ``--only
+bench,size,placement,routing,power,slack,goals --record`` into ``runs/signoff.csv``,
+against which the ``record`` check of later runs is held. In that run the misses of
+``slack`` and ``routing`` showed as open, with their pending rows.
