@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. Each
-finding below was shown with a concrete failing case. The table keeps the case, its
+The plan was reviewed before design work. Each finding below was shown with a
+concrete failing case. The table keeps the case, its
 severity, the fix in the specification and the test or run that covers it. Bench runs
 are named as in ``design.json`` (``test=NAME``). A second round worked five further
 cases through the plan (S1 to S5 below).
