@@ -26,7 +26,8 @@ SESSION = flow/settings.tcl flow/common.tcl
 
 .PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
   scan_stitch cts cts_shift global_route detail_route finish route gds views signoff signoff-checks \
-  check-floorplan check-floorplan-placed check-floorplan-routed ci-place count clean-flow
+  check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
+  check-scan-shift-selftest ci-place count clean-flow
 
 flow-inputs:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
@@ -132,6 +133,7 @@ views: gds
 SIGNOFF_RUN_JOBS ?= 8
 OWN_CHECKS = \
   "$(MAKE) --no-print-directory check-floorplan-routed" \
+  "$(MAKE) --no-print-directory check-scan-shift" \
   "$(MAKE) --no-print-directory check-reset-domains" \
   "tb/run_reset_xcheck.sh"
 
@@ -165,6 +167,16 @@ check-floorplan-placed:
 
 check-floorplan-routed:
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/final.odb
+
+# Shift a pattern through every scan chain of the routed netlist
+check-scan-shift:
+	tb/run_scan_shift.sh $(FLOW_DIR)/final.v
+
+# The chain check must fail on a moved scan input and a low scan enable, and pass with an inverted link
+check-scan-shift-selftest:
+	@for kind in link enable invert; do \
+	  tb/run_scan_shift.sh --selftest $$kind $(FLOW_DIR)/final.v || exit 1; \
+	done
 
 # Continuous integration: the flow through global placement and its floorplan check
 ci-place: global_place

@@ -469,3 +469,100 @@ Not covered
   zero-delay simulation. The sweep checks the outcome of the transfer only.
 * ``SEARCH_CYCLES`` after held cycles is only checked to be non-zero, except at its
   saturated value.
+
+Scan shift simulation
+---------------------
+
+``tb/run_scan_shift.sh`` shifts data through every scan chain of a netlist from the flow,
+normally the routed ``final.v``. It traces the chains in the netlist itself with
+``tb/scan_chains.py`` and then simulates the netlist in shift mode in Icarus Verilog. You
+run it from the top of the checkout:
+
+::
+
+    tb/run_scan_shift.sh build/flow/final.v
+
+Without an argument it takes ``build/flow/final.v``, and ``-o DIR`` moves its files from
+``build/scan_shift`` to another folder. It needs ``python3``, Icarus Verilog 13 or later and
+``PDK_ROOT``. The script prints its progress, ends with a PASS or FAIL line and exits
+non-zero on any failure. A missing tool, model or file, a netlist statement that the
+tracer cannot parse, a compile error, an unexpected line from the simulator and a time-out
+(300 s for the trace, 600 s for the compile, 900 s for the simulation) all count as
+failures.
+
+The trace starts at each ``scan_in`` bit and follows buffers, delay cells and inverters
+to the SCD pin of a scan flop, then from its Q to the next SCD, until it reaches the
+``scan_out`` bit of the same index. Buffers and inverters are recognized from their PDK
+models, and the inverters on the way give the inversion of the chain. The trace fails
+when a chain stops short or ends on another port, when a net reaches more than one SCD,
+when a chain loops, when a ``sg13g2_sdfrbpq_*`` flop is on no chain or on two, and when the
+netlist holds any register other than a scan flop or a clock gate. It writes the chain
+table to ``chains.txt`` and every flop with its chain and position to ``chain_flops.txt``.
+
+The testbench ``tb/scan_shift_tb.sv`` holds ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn``
+high and runs ``clk`` and ``pclk`` in phase at 40 ns, so all eight chains shift together at
+25 MHz. Every chain gets its own pseudo-random pattern of (longest chain + 64) bits,
+followed by as many further bits as the longest chain holds. Once a chain is flushed,
+each ``scan_out`` bit must equal the bit that went in exactly its traced length earlier,
+inverted where the trace says so, and must never be X or Z. Every scan flop also reports a
+clock edge or reset edge at which its RESET_B or SCE is not high. For a failing chain the
+testbench looks for the shift count at which the output would match the pattern, which
+tells a wrong length from lost data.
+
+The PDK cell models have no delay, so Q changes in the same time step as the clock edge.
+A flop at the end of a deeper clock tree branch then captures the new value of its chain
+neighbour, and the chain loses a bit. The script therefore simulates a copy of the
+netlist (``build/scan_shift/netlist.v``) in which each scan flop is a wrapper from
+``tb/scan_shift_cells.v`` around the unchanged PDK model, with Q delayed by 100 ps. With Q
+undelayed, chains 1 to 6 of the routed netlist below came out 2 to 14 shifts early, and
+chains 0 and 7 passed. The SRAM macros are simulated with their PDK models
+(``FUNCTIONAL``). They are not on any chain.
+
+Results on the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist of the first routed run (``build/flow_b/final.v``) has 48,795 instances and
+6,174 scan flops. The check passed in 107 to 143 s over four runs, nearly all of it for the
+1,804 shift cycles, against about 6 s each for the trace and the compile. Buffers and delay
+cells are counted on the chain links only.
+
+===== ====== ====== ======= ============ ========= ============
+chain clock  flops  buffers delay cells  inverted  bits checked
+===== ====== ====== ======= ============ ========= ============
+0     clk    869    21      7            no        936
+1     clk    870    104     68           no        935
+2     clk    869    16      13           no        936
+3     clk    870    74      22           no        935
+4     clk    869    36      66           no        936
+5     clk    870    18      51           no        935
+6     clk    869    14      44           no        936
+7     pclk   88     7       0            no        1,717
+===== ====== ====== ======= ============ ========= ============
+
+Self-test
+~~~~~~~~~
+
+``--selftest KIND`` writes a changed copy of the netlist under
+``build/scan_shift/selftest_KIND`` and runs the check on it. The self-test passes only when
+the check gives the expected result for the expected reason. The change is made at the
+middle flop of chain 0 (position 435 on the routed netlist).
+
+::
+
+    tb/run_scan_shift.sh --selftest link build/flow/final.v
+
+====== ============================================ =============================================
+kind   change in the copy                           result of the check on the routed netlist
+====== ============================================ =============================================
+link   SCD moved to the Q of the middle flop of     FAIL in the trace: chain 0 broken after
+       chain 1                                      position 434, chain 1 feeding two SCD pins,
+                                                    869 flops on no chain
+enable SCE tied low                                 FAIL in the simulation: chain 0 with 663 of
+                                                    936 bits wrong (395 of them X), and the low
+                                                    SCE reported at every clock edge
+invert an inverter added in front of the SCD        PASS, chain 0 traced and shifted as inverted
+====== ============================================ =============================================
+
+The check covers the shift path only. Capture, the clock gates' functional enables and
+the timing of the shift paths are not simulated here. Shift-mode setup and hold are
+checked by static timing in the ``shift`` mode.
