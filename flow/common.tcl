@@ -5,6 +5,10 @@ set flow_dir $::env(FTRG_OUT)
 
 proc open_kit {} {
   global corners corner_libs thread_count
+  # Trial runs beside a build may take fewer threads. Results repeat only at a fixed count.
+  if {[info exists ::env(FTRG_THREADS)]} {
+    set thread_count $::env(FTRG_THREADS)
+  }
   set_thread_count $thread_count
 
   # Load both corners
@@ -51,6 +55,11 @@ proc read_constraints {sdc} {
     error "$sdc: $message"
   }
   source $platform_dir/setRC.tcl
+
+  # Time the reset pins and clock gating as sign-off does
+  # OpenROAD leaves recovery and removal checks off by default, so repair would not see the reset tree.
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 }
 
 # Fail on any unconstrained endpoint, unclocked register, loop or clock problem
@@ -407,4 +416,149 @@ proc buffer_crossings {buffer_cell} {
     }
   }
   puts "$inserted buffers placed in the side columns for nets across the macro column"
+}
+
+# Split each clock net whose driver has more sinks than the Liberty fanout limit. Every sink of such a
+# net gets one new buffer level, in groups of neighbours, so that the branch stays balanced.
+proc split_clock_fanout {buffer_cell limit} {
+  set block [ord::get_db_block]
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    }
+  }
+  set split 0
+  foreach net $clock_nets {
+    set sinks {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set count [llength $sinks]
+    if {!$driven || $count <= $limit} {
+      continue
+    }
+
+    # Group the sinks by location, in columns of rows
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {int(ceil(double($count) / $columns))}]
+    set sorted [lsort -integer -index 1 $sinks]
+    set index 0
+    for {set column 0} {$column < $columns} {incr column} {
+      set column_sinks [lrange $sorted [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+      set column_sinks [lsort -integer -index 2 $column_sinks]
+      set size [llength $column_sinks]
+      if {!$size} {
+        continue
+      }
+      set per_group [expr {int(ceil(double($size) / (($size + $limit - 1) / $limit)))}]
+      for {set first 0} {$first < $size} {incr first $per_group} {
+        set members [lrange $column_sinks $first [expr {$first + $per_group - 1}]]
+        set x 0
+        set y 0
+        foreach member $members {
+          incr x [lindex $member 1]
+          incr y [lindex $member 2]
+        }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        set pins [lmap member $members {
+          get_pins "[[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]"}]
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pins \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clksplit_${split}_$index -net_name clksplit_net_${split}_$index
+        [[lindex $members 0 0] getNet] setSigType CLOCK
+        incr index
+      }
+    }
+    puts "clock net [$net getName]: $count sinks split over $index buffers"
+    incr split
+  }
+  puts "$split clock nets split to at most $limit sinks"
+}
+
+# Block Metal2 and Metal4 over the SRAMs, apart from a strip along the pin edge. The SRAM views leave
+# gaps between their Metal4 supply pins, and wires that the router ran through them shorted to the
+# supply. Metal3 and Metal1 are closed in the views already, so only Metal5 crosses a macro.
+proc block_macro_routing {layers pin_strip} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set strip [ord::microns_to_dbu $pin_strip]
+  set blocked 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pins_low 0
+    set pins_high 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin yMax] < $middle} {
+        incr pins_low
+      } else {
+        incr pins_high
+      }
+    }
+    set bottom [expr {[$box yMin] + ($pins_low ? $strip : 0)}]
+    set top [expr {[$box yMax] - ($pins_high ? $strip : 0)}]
+    foreach layer $layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $bottom [$box xMax] $top
+      incr blocked
+    }
+  }
+  puts "$blocked routing obstructions over the SRAMs"
+}
+
+# Remove the routing of every net that an ECO changed: nets of moved or resized cells and nets whose
+# pins changed. The detailed router then routes them again from the incremental global routes.
+proc snapshot_nets {} {
+  set snapshot [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set snapshot [$net getName] [lsort $pins]
+  }
+  return $snapshot
+}
+
+proc unroute_changed_nets {before} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [lsort $pins]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "$removed changed nets unrouted"
 }

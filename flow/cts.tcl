@@ -14,6 +14,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 report_clock_skew
 
+# Split the root nets that the tree builder left over the fanout limit
+split_clock_fanout $clock_split_buffer $clock_cluster_size
+
 # Legalize the tree buffers
 join_regions
 detailed_placement

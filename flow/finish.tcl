@@ -2,7 +2,7 @@
 source flow/common.tcl
 
 open_kit
-read_stage 11_detail_route
+read_stage 12_eco
 set ::clock_tree_built 1
 read_constraints flow/ftrg_func.sdc
 

@@ -6,6 +6,7 @@ read_stage 9_cts_shift
 set_dont_use $placed_dont_use
 set ::clock_tree_built 1
 read_constraints flow/ftrg_func.sdc
+set_max_transition $repair_max_slew [current_design]
 file mkdir $flow_dir/reports
 set block [ord::get_db_block]
 
@@ -18,8 +19,13 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Close the SRAMs to signal wires below Metal5
+block_macro_routing {Metal2 Metal4} $macro_pin_strip
+
 # Buffer the nets that cross the macro column in the side columns
 buffer_crossings $port_buffer_cell
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 
@@ -41,16 +47,18 @@ foreach {layer adjustment} $layer_adjustments {
 # detailed router and the routing check then show where it stays.
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary "after global routing"
 
-# Repair antennas
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Check antennas
+# Diodes are inserted on the detailed routes, in the ECO stage. Repair here reroutes every net near a
+# diode through the congestion loop, which took over 15 minutes.
 check_antennas -report_file $flow_dir/reports/antenna_global_route.rpt
 connect_supplies
 check_supplies
 check_placement -verbose
 
 # Report on the global routes
-estimate_parasitics -global_routing
-report_timing_summary "after global routing"
+# Timing is repaired once the routes are extracted, in the ECO stage.
 report_design_area
 write_stage 10_global_route

@@ -129,9 +129,12 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
+set clock_split_buffer sg13g2_buf_8
 set tree_hold_margin 0.10
 
 # Routing
+# A strip along each SRAM's pin edge stays open on Metal2 and Metal4 for pin access.
+set macro_pin_strip 1.0
 # Metal2 and Metal3 keep most of their tracks free in global routing, so that the detailed router finds
 # room for pin access and does not crowd Metal2.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -141,6 +144,7 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_congestion_iterations 20
 set route_end_iteration 40
+set eco_hold_margin 0.05
 
 # Views
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
