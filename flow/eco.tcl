@@ -63,6 +63,35 @@ check_placement -verbose
 unroute_changed_nets $before
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 
+# Unroute wires with a diagonal step
+# The incremental global router can leave such a step on a port net whose buffer the repair changed,
+# and the detailed router stops on it (DRT-1010).
+set diagonal 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step != $odb::dbWireDecoder_POINT && $step != $odb::dbWireDecoder_POINT_EXT} {
+      set last {}
+      continue
+    }
+    set point [lrange [$decoder getPoint] 0 1]
+    if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+      puts "diagonal step on [$net getName]: $last to $point"
+      odb::dbWire_destroy $wire
+      incr diagonal
+      break
+    }
+    set last $point
+  }
+}
+puts "$diagonal nets with a diagonal step unrouted"
+
 # Route the changes
 filler_placement $fill_cells
 connect_supplies
