@@ -63,34 +63,29 @@ check_placement -verbose
 unroute_changed_nets $before
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 
-# Unroute wires with a diagonal step
-# The incremental global router can leave such a step on a port net whose buffer the repair changed,
-# and the detailed router stops on it (DRT-1010).
-set diagonal 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last {}
-  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$step != $odb::dbWireDecoder_POINT && $step != $odb::dbWireDecoder_POINT_EXT} {
-      set last {}
+# Unroute the nets of the SRAM pins and the ports
+# Read back into the detailed router, their pin stubs stop it as non-orthogonal wires (DRT-1010), so
+# they are routed again from their guides.
+proc unroute_edge_nets {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    set point [lrange [$decoder getPoint] 0 1]
-    if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-      puts "diagonal step on [$net getName]: $last to $point"
-      odb::dbWire_destroy $wire
-      incr diagonal
-      break
+    set edge [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set edge 1
+      }
     }
-    set last $point
+    if {$edge} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
   }
+  puts "$removed nets of SRAM pins and ports unrouted"
 }
-puts "$diagonal nets with a diagonal step unrouted"
+unroute_edge_nets
 
 # Route the changes
 filler_placement $fill_cells
@@ -105,9 +100,10 @@ puts "$antenna_nets nets over the antenna ratio after the ECO route"
 if {$antenna_nets > 0} {
   remove_fillers
   repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_placement
+  check_placement -verbose
   filler_placement $fill_cells
   connect_supplies
+  unroute_edge_nets
   detailed_route -output_drc $flow_dir/reports/route_drc_antenna.rpt -droute_end_iter $route_end_iteration \
     -verbose 1
   check_antennas -report_file $flow_dir/reports/antenna_eco_repaired.rpt
