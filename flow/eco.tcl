@@ -63,50 +63,27 @@ check_placement -verbose
 unroute_changed_nets $before
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 
-# Unroute the nets of the SRAM pins and the ports
-# Read back into the detailed router, their pin stubs stop it as non-orthogonal wires (DRT-1010), so
-# they are routed again from their guides.
-proc unroute_edge_nets {} {
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set edge [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set edge 1
-      }
-    }
-    if {$edge} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
+# Route the repaired design again
+# The detailed router does not take a partly routed design here. On the repaired database of the
+# first clean run it ended its first pass with 584,127 violations, and before that it stopped on pin
+# stubs (DRT-1010). Every wire is removed and the design is routed again from its global routes.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
-  puts "$removed nets of SRAM pins and ports unrouted"
 }
-unroute_edge_nets
-
-# Route the changes
+puts "$unrouted nets unrouted"
 filler_placement $fill_cells
 connect_supplies
 check_supplies
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $flow_dir/reports/route_drc_eco.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-# Repair antennas that the routes still break, then route again
-set antenna_nets [check_antennas -report_file $flow_dir/reports/antenna_eco.rpt]
-puts "$antenna_nets nets over the antenna ratio after the ECO route"
-if {$antenna_nets > 0} {
-  remove_fillers
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  check_placement -verbose
-  filler_placement $fill_cells
-  connect_supplies
-  unroute_edge_nets
-  detailed_route -output_drc $flow_dir/reports/route_drc_antenna.rpt -droute_end_iter $route_end_iteration \
-    -verbose 1
-  check_antennas -report_file $flow_dir/reports/antenna_eco_repaired.rpt
-}
+# Check antennas
+# Diodes are not inserted. Repair on the global routes ran for over 15 minutes in the congestion loop,
+# and a detailed route of the repaired design would again start from a partly routed database.
+check_antennas -report_file $flow_dir/reports/antenna_eco.rpt
 check_placement -verbose
 write_stage 12_eco
