@@ -490,7 +490,9 @@ The power grid has Metal1 rails, TopMetal1 straps over the whole core and Metal5
 over each SRAM, crossing its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 ``VDDARRAY!`` joins ``VDD``. The block's supply pins are on TopMetal1, and nothing is
 drawn on TopMetal2, which belongs to the chip. Static IR drop is at most 3% on each
-rail. Signals route on Metal1 to Metal5.
+rail. Signals route on Metal1 to Metal5. Over each SRAM only Metal5 is open to them:
+the SRAM views leave gaps between their Metal4 supply pins, so routing obstructions
+close Metal2 and Metal4 over the macro apart from a 1 um strip at its pin edge.
 
 RTL freeze
 ----------

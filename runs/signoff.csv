@@ -3,13 +3,13 @@ ftrg,bench_sample_rate_msps,100.045
 ftrg,bench_sample_sets_per_strobe,1
 ftrg,bench_search_cycles,512
 ftrg,bench_search_lanes,2
-ftrg,cell_area_um2,856781
+ftrg,cell_area_um2,874158
 ftrg,core_area_um2,2.5741e+06
 ftrg,die_area_um2,2.64574e+06
-ftrg,hold_slack_ns,-0.345798
+ftrg,hold_slack_ns,0.035757
 ftrg,period_ns,7.14
-ftrg,power_mw,88.084
+ftrg,power_mw,88.7794
 ftrg,search_lane_cycles,1024
-ftrg,setup_slack_ns,-1.98447
+ftrg,setup_slack_ns,-0.222803
 ftrg,synth_cells,34696
-ftrg,wire_length_um,3.45644e+06
+ftrg,wire_length_um,3.46639e+06
