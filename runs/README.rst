@@ -14,4 +14,6 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 05   gate-level bench, synthesis  ff94475    n/a       n/a       n/a       n/a      n/a   12 runs pass from 3 random starts and all ones
 06   clock trees, global route    0ffaeaa    +0.040    0.000     +0.080    171      n/a   843,883 um2 cells, 53.0%
 07   routed, full sign-off        4c76018    -1.985    -5.21     -0.346    171      20    856,781 um2 cells, 53.5%
+08   routing and ECO trials       52e18da    -1.069    -84.656   -0.379    211      0     routed before the ECO, not judged
+09   make signoff, clean clone    5b03f30    -0.223    -0.813    +0.036    230      0     874,158 um2 cells, 54.14%
 ==== ============================ ========== ========= ========= ========= ======== ===== ============
