@@ -6,10 +6,14 @@ ftrg,bench_search_lanes,2
 ftrg,cell_area_um2,874158
 ftrg,core_area_um2,2.5741e+06
 ftrg,die_area_um2,2.64574e+06
+ftrg,excepted_endpoints,321
+ftrg,exceptions,21
 ftrg,hold_slack_ns,0.035757
+ftrg,max_delays_ns,47.14
 ftrg,period_ns,7.14
 ftrg,power_mw,88.7794
 ftrg,search_lane_cycles,1024
 ftrg,setup_slack_ns,-0.222803
 ftrg,synth_cells,34696
+ftrg,timed_endpoints,37720
 ftrg,wire_length_um,3.46639e+06
