@@ -125,7 +125,7 @@ views: gds
 	  flow/ftrg_func.sdc -- env FTRG_CORNER=fast $(OPENROAD) flow/views.tcl
 	@for mode in func shift; do \
 	  $(RUN_STAGE) sdc_$$mode $(VIEWS_DIR)/ftrg_top_$$mode.sdc $(FLOW_DIR)/final.odb flow/write_sdc.tcl \
-	    $(SESSION) flow/ftrg_$$mode.sdc -- env FTRG_MODE=$$mode $(OPENROAD) flow/write_sdc.tcl || exit 1; \
+	    $(VIEWS_DIR)/ftrg_top_slow.spef $(VIEWS_DIR)/ftrg_top_fast.spef $(SESSION) flow/ftrg_$$mode.sdc -- env FTRG_MODE=$$mode $(OPENROAD) flow/write_sdc.tcl || exit 1; \
 	done
 	@cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/ftrg_top.gds
 	@cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/ftrg_top.v

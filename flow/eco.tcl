@@ -136,9 +136,6 @@ proc recover_hold_buffers {margin} {
 open_kit
 read_stage 11_detail_route
 set_dont_use $placed_dont_use
-set ::clock_tree_built 1
-read_constraints flow/ftrg_func.sdc
-set_max_transition $repair_max_slew [current_design]
 file mkdir $flow_dir/reports
 
 # Extract the routes and scale the capacitance to each corner
@@ -170,6 +167,15 @@ foreach inst [$block getInsts] {
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/reports/eco_$corner.spef
 }
+
+# Read the constraints once the routes' parasitics are in
+# The SDC counts port budgets from the register clock pin nearest the mean clock arrival at each
+# corner, and picks that pin when it is read. Read before the parasitics, as in run 10, it picked a
+# pin whose fast-corner arrival lay 0.057 ns after the mean: the ECO passed six smp_data input paths
+# with 0.037 ns of hold slack that sign-off, one corner at a time, failed by 0.020 ns.
+set ::clock_tree_built 1
+read_constraints flow/ftrg_func.sdc
+set_max_transition $repair_max_slew [current_design]
 report_timing_summary "routed, before the ECO"
 recover_hold_buffers $hold_recovery_margin
 report_timing_summary "after hold buffer recovery"

@@ -3,8 +3,6 @@ source flow/common.tcl
 
 open_kit
 read_stage 12_eco
-set ::clock_tree_built 1
-read_constraints flow/ftrg_func.sdc
 
 # Check the routed layout
 connect_supplies
@@ -20,7 +18,11 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $flow_dir/final_power.v
 puts "wrote $flow_dir/final.odb, final.def, final.v and final_power.v"
 
 # Report timing on extracted parasitics
+# The constraints come after the extraction, since the SDC picks the port budgets' reference pin
+# from the clock arrivals that it finds when it is read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
+set ::clock_tree_built 1
+read_constraints flow/ftrg_func.sdc
 report_timing_summary "after routing, nominal extraction"
 report_design_area

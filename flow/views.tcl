@@ -15,12 +15,6 @@ foreach lib $corner_libs($corner) {
 }
 read_db $flow_dir/final.odb
 
-# Read the constraints without the port drivers
-# The model's user adds its own driver, which would otherwise count twice in every input arc.
-set ::timing_model 1
-set ::clock_tree_built 1
-read_constraints flow/ftrg_func.sdc
-
 # Extract at this corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
@@ -29,6 +23,14 @@ write_spef $views_dir/ftrg_top_$corner.spef
 if {![file exists $views_dir/ftrg_top_$corner.spef]} {
   error "no parasitics written for the $corner corner"
 }
+
+# Read the constraints without the port drivers
+# The model's user adds its own driver, which would otherwise count twice in every input arc. The
+# constraints follow the extraction, since the SDC picks the port budgets' reference pin from the
+# clock arrivals that it finds when it is read.
+set ::timing_model 1
+set ::clock_tree_built 1
+read_constraints flow/ftrg_func.sdc
 report_timing_summary "$corner corner, extracted"
 
 # Timing model, with the clock source latency left to the user
