@@ -70,9 +70,9 @@ proc buffer_macro_outputs {buffer_cell max_length} {
 
 # Remove the hold buffers that the routed clock trees no longer need. Hold repair at the tree stage
 # worked from estimated clock arrivals; once routed, many of its buffers guard paths with ample hold
-# slack and only cost setup time and area. A buffer goes when its path keeps the margin after losing
-# the buffer's largest delay at any corner. Buffers that lead to a scan input, a scan enable or a port
-# stay, since the functional mode does not time shift paths.
+# slack and only cost setup time and area. A buffer goes when, at every corner, its output keeps the
+# margin of hold slack after losing the buffer's delay at that corner. Buffers that lead to a scan
+# input, a scan enable or a port stay, since the functional mode does not time shift paths.
 proc hold_buffer_feeds_scan {inst} {
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
@@ -93,7 +93,36 @@ proc hold_buffer_feeds_scan {inst} {
   return 0
 }
 
+# Earliest arrival of each corner and edge at a pin, and its smallest hold slack at each corner, in
+# seconds. The paths at the pin's vertex carry their corner in their tag. Run 10's test compared the
+# smallest slack over the corners with the largest delay over them, that is the fast corner's slack
+# with the slow corner's delay; it kept 1,568 buffers, among them buffers inside u_input with 0.56 ns
+# of fast-corner slack and 0.24 ns of fast-corner delay.
+proc hold_times {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals [dict create]
+  set slacks [dict create]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set corner [lindex [$path tag] 1]
+      set arrival [$path arrival]
+      set slack [$path slack]
+      if {![dict exists $arrivals $corner,$edge] || $arrival < [dict get $arrivals $corner,$edge]} {
+        dict set arrivals $corner,$edge $arrival
+      }
+      if {![dict exists $slacks $corner] || $slack < [dict get $slacks $corner]} {
+        dict set slacks $corner $slack
+      }
+    }
+    $paths finish
+  }
+  return [list $arrivals $slacks]
+}
+
 proc recover_hold_buffers {margin} {
+  global corners
   set candidates {}
   set kept 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -112,19 +141,35 @@ proc recover_hold_buffers {margin} {
   set unconstrained 0
   foreach candidate [lsort -real -index 1 $candidates] {
     set name [lindex $candidate 0]
-    set output [get_pins $name/X]
-    set input [get_pins $name/A]
-    set slack [get_property $output slack_min]
-    if {$slack eq "" || ![string is double $slack] || $slack > 1e6} {
+    sta::worst_slack_cmd min
+    sta::find_requireds
+    lassign [hold_times [get_pins $name/X]] output_arrivals slacks
+    lassign [hold_times [get_pins $name/A]] input_arrivals -
+    set keep 0
+    foreach corner $corners {
+      if {![dict exists $slacks $corner] || [dict get $slacks $corner] > 1e-3} {
+        set keep 2
+        break
+      }
+      set delay 0.0
+      foreach edge {rise fall} {
+        if {![dict exists $output_arrivals $corner,$edge] || ![dict exists $input_arrivals $corner,$edge]} {
+          set keep 2
+          break
+        }
+        set arc [expr {[dict get $output_arrivals $corner,$edge] - [dict get $input_arrivals $corner,$edge]}]
+        set delay [expr {max($delay, $arc)}]
+      }
+      if {$keep} {
+        break
+      }
+      if {([dict get $slacks $corner] - $delay) * 1e9 <= $margin} {
+        set keep 1
+      }
+    }
+    if {$keep == 2} {
       incr unconstrained
-      continue
-    }
-    set delay 0.0
-    foreach edge {rise fall} {
-      set arc [expr {[get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
-      set delay [expr {max($delay, $arc)}]
-    }
-    if {$slack - $delay > $margin} {
+    } elseif {!$keep} {
       remove_buffers $name
       incr removed
     }
