@@ -296,12 +296,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 unroute_changed_nets $before
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion
 
 # Route the repaired design again
 # The detailed router does not take a partly routed design here. On the repaired database of the
 # first clean run it ended its first pass with 584,127 violations, and before that it stopped on pin
-# stubs (DRT-1010). Every wire is removed and the design is routed again from its global routes.
+# stubs (DRT-1010). Every wire is removed and the design is routed again.
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -310,6 +310,16 @@ foreach net [$block getNets] {
   }
 }
 puts "$unrouted nets unrouted"
+
+# Route globally from scratch, as the global-route stage does
+# The incremental router's guides serve the repair's estimates only. From them, the detailed route of
+# run 10 stopped at 308 violations after 12 passes, shorts of rerouted nets with the Metal4 of
+# u_bank[2] and its supply pins, where its guides wandered along the bank's edge. The stage's own full
+# global route had given a detailed route without violations after 5 passes.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $flow_dir/reports/congestion_eco.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary "after the ECO's global route, global-route estimates"
 
 # Repair antennas on the global routes
 # With every wire removed, repair judges each net by its global route, as at the global-route stage.
