@@ -72,7 +72,10 @@ proc buffer_macro_outputs {buffer_cell max_length} {
 # worked from estimated clock arrivals; once routed, many of its buffers guard paths with ample hold
 # slack and only cost setup time and area. A buffer goes when, at every corner, its output keeps the
 # margin of hold slack after losing the buffer's delay at that corner. Buffers that lead to a scan
-# input, a scan enable or a port stay, since the functional mode does not time shift paths.
+# input, a scan enable or a port stay, and so do buffers that an input port feeds through buffers:
+# the functional mode does not time shift paths, and in shift mode the reset ports reach registers
+# directly. Run 13 removed the two buffers in front of presetn's input buffer and failed hold in shift
+# mode by 0.246 ns at presetn to u_regs.acknowledge_toggle.
 proc hold_buffer_feeds_scan {inst} {
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
@@ -121,6 +124,28 @@ proc hold_times {pin} {
   return [list $arrivals $slacks]
 }
 
+proc hold_buffer_after_port {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {([string match *_buf_* $master] || [string match *_dlygate* $master])
+        && [$driver findITerm A] ne "NULL"} {
+      return [hold_buffer_after_port $driver]
+    }
+  }
+  return 0
+}
+
 proc recover_hold_buffers {margin} {
   global corners
   set candidates {}
@@ -130,7 +155,7 @@ proc recover_hold_buffers {margin} {
         || [$inst findITerm X] eq "NULL"} {
       continue
     }
-    if {[hold_buffer_feeds_scan $inst]} {
+    if {[hold_buffer_feeds_scan $inst] || [hold_buffer_after_port $inst]} {
       incr kept
       continue
     }
