@@ -25,7 +25,7 @@ RUN_STAGE = FTRG_OUT=$(FLOW_DIR) FTRG_TOP="$(TOP)" FTRG_RTL="$(RTL_FILES)" FTRG_
 SESSION = flow/settings.tcl flow/common.tcl
 
 .PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
-  scan_stitch cts cts_shift global_route detail_route eco finish route gds views signoff signoff-checks \
+  scan_stitch cts cts_shift global_route detail_route eco eco_extract fix finish route gds views signoff signoff-checks \
   check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
   check-scan-shift-selftest ci-place count clean-flow
 
@@ -92,8 +92,16 @@ eco: detail_route
 	@$(RUN_STAGE) eco $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/11_detail_route.odb flow/eco.tcl $(SESSION) \
 	  flow/ftrg_func.sdc -- $(OPENROAD) flow/eco.tcl
 
-finish: eco
-	@$(RUN_STAGE) finish $(FLOW_DIR)/final.odb $(FLOW_DIR)/12_eco.odb flow/finish.tcl $(SESSION) \
+eco_extract: eco
+	@$(RUN_STAGE) eco_extract $(FLOW_DIR)/12_eco_fast.spef $(FLOW_DIR)/12_eco.odb flow/extract.tcl $(SESSION) \
+	  -- env FTRG_STAGE=12_eco $(OPENROAD) flow/extract.tcl
+
+fix: eco_extract
+	@$(RUN_STAGE) fix $(FLOW_DIR)/13_fix.odb $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/12_eco_slow.spef \
+	  $(FLOW_DIR)/12_eco_fast.spef flow/fix.tcl $(SESSION) flow/ftrg_func.sdc -- $(OPENROAD) flow/fix.tcl
+
+finish: fix
+	@$(RUN_STAGE) finish $(FLOW_DIR)/final.odb $(FLOW_DIR)/13_fix.odb flow/finish.tcl $(SESSION) \
 	  flow/ftrg_func.sdc -- $(OPENROAD) flow/finish.tcl
 
 route: finish check-floorplan-routed

@@ -2,7 +2,7 @@
 source flow/common.tcl
 
 open_kit
-read_stage 12_eco
+read_stage 13_fix
 
 # Check the routed layout
 connect_supplies
@@ -20,9 +20,17 @@ puts "wrote $flow_dir/final.odb, final.def, final.v and final_power.v"
 # Report timing on extracted parasitics
 # The constraints come after the extraction, since the SDC picks the port budgets' reference pin
 # from the clock arrivals that it finds when it is read.
+# The extraction reaches the timer only through a SPEF, read at each corner with its scale.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
+set nominal $flow_dir/reports/final_nominal.spef
+write_spef $nominal
+foreach corner $corners {
+  set scaled $flow_dir/reports/final_$corner.spef
+  exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $capacitance_scale($corner) PF/" $nominal > $scaled
+  read_spef -corner $corner $scaled
+}
 set ::clock_tree_built 1
 read_constraints flow/ftrg_func.sdc
-report_timing_summary "after routing, nominal extraction"
+report_timing_summary "after routing, extracted"
 report_design_area

@@ -23,6 +23,9 @@ write_spef $views_dir/ftrg_top_$corner.spef
 if {![file exists $views_dir/ftrg_top_$corner.spef]} {
   error "no parasitics written for the $corner corner"
 }
+# The extraction does not annotate the timer: the model takes the routes' parasitics only through the
+# SPEF. Until run 14 the views were timed with ideal wires.
+read_spef $views_dir/ftrg_top_$corner.spef
 
 # Read the constraints without the port drivers
 # The model's user adds its own driver, which would otherwise count twice in every input arc. The
