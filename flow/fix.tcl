@@ -5,8 +5,8 @@
 # the nets that it changes and repairs antennas on the detailed routes.
 source flow/common.tcl
 
-set fix_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
-set fix_buffer sg13g2_buf_4
+# Buffers that the fix upsizes on failing paths, and what each becomes
+set fix_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 open_kit
 read_stage 12_eco
@@ -30,15 +30,33 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Upsize the weakest buffers on the failing paths
+# Upsize the buffers on the failing paths
 # The resizer could not serve on the routed database: with incremental global routing it found no
 # route to some reset pins (RSZ-0074 on a net of u_search.operand[1]), even after a full global
 # route, and without it its first resize crashed in the router's callback (signal 11 in
-# grt::GlobalRouter::addDirtyNet). The fix is therefore a rule: every buffer of drive 1 or 2 on a path
-# that misses setup or recovery on the extracted routes becomes the drive-4 buffer. On run 13's
-# layout, the 8 recovery misses of u_search.operand[1] ran through three sg13g2_buf_1 cells with
-# 5 to 8 loads each and output slews near 0.39 ns.
-set weak {}
+# grt::GlobalRouter::addDirtyNet). The fix is therefore a rule: on every path that misses setup or
+# recovery on the extracted routes, each buffer of drive 1 or 2 becomes the drive-4 buffer, and each
+# drive-8 repeater that no macro drives becomes the drive-16 buffer. On run 13's layout, the 8
+# recovery misses of u_search.operand[1] ran through three sg13g2_buf_1 cells with 5 to 8 loads each
+# and output slews near 0.39 ns; on run 15's, the one setup miss ran from an SRAM output through
+# four sg13g2_buf_8 repeaters. A macro output keeps its load, since its delay grows with it.
+proc driven_by_macro {inst} {
+  foreach pin [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set odb_inst [[ord::get_db_block] findInst [get_full_name [$driver instance]]]
+      if {$odb_inst ne "NULL" && [[$odb_inst getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set weak [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                     -slack_max 0.0] {
   foreach pin [[$path_end path] pins] {
@@ -48,20 +66,24 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
     set inst [$pin instance]
     set name [get_full_name $inst]
     set cell [get_property $inst ref_name]
-    if {$cell in $fix_weak_buffers && $name ni $weak} {
-      lappend weak $name
+    if {![dict exists $fix_upsize $cell] || [dict exists $weak $name]} {
+      continue
     }
+    if {$cell eq "sg13g2_buf_8" && [driven_by_macro $inst]} {
+      continue
+    }
+    dict set weak $name [dict get $fix_upsize $cell]
   }
 }
-puts "[llength $weak] weak buffers on failing paths: $weak"
+puts "[dict size $weak] buffers to upsize on failing paths: $weak"
 remove_fillers
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-foreach name $weak {
-  replace_cell [get_cells $name] $fix_buffer
+dict for {name cell} $weak {
+  replace_cell [get_cells $name] $cell
 }
 
 # Legalize the new and resized cells alone, and reroute the nets that changed
