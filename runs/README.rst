@@ -17,4 +17,10 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 08   routing and ECO trials       52e18da    -1.069    -84.656   -0.379    211      0     routed before the ECO, not judged
 09   make signoff, clean clone    5b03f30    -0.223    -0.813    +0.036    230      0     874,158 um2 cells, 54.14%
 10   ECO route, not finished      b9b74ef    -0.005    -0.005    +0.050    0        n/a   858,420 um2 cells before the ECO; ECO figures estimated
+11   ECO route, stopped           74f4126    -0.005    -0.005    +0.050    0        n/a   871,184 um2 cells before the route (54.0%); ECO figures estimated
+12   ECO route, stopped           f7fe166    -0.005    -0.005    +0.050    0        376   854,016 um2 cells before the route; stalled like run 10
+13   ECO, views, full sign-off    0e95ec7    -0.203    -1.263    -0.246    0        0     853,995 um2 cells, 53.36%; recovery and shift hold missed
+14   ECO, views, sign-off to LVS  fcdfbd9    -0.125    -0.660    +0.025    0        0     recovery and one SRAM read path missed; 12 antenna nets
+15   fix stage, sign-off to LVS   4ae5898    -0.007    -0.007    +0.025    0        0     854,136 um2 cells, 53.4%; one SRAM read path missed by 7 ps
+16   fix stage, full sign-off     f8eaeb4    +0.082    0.000     +0.020    0        0     854,310 um2 cells, 53.4%; SIGNOFF PASS
 ==== ============================ ========== ========= ========= ========= ======== ===== ============

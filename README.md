@@ -7,28 +7,25 @@ ring for S1s within the drift window. Each search ends in one 128-bit trigger re
 for the event builder. The block is hardened flat on IHP SG13G2 at 140 MHz with six
 kit SRAMs and is configured over APB3.
 
-![Routed design (run 09): macros dark grey, cells coloured by unit](runs/09_routed.png)
+![Routed design (run 16): macros dark grey, cells coloured by unit](runs/16_routed.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow to GDS are
-complete at full size. `make signoff` has run once from a clean checkout to GDS, the
-hand-off views and a full `signoff` run in both modes (run 09, commit `5b03f30`).
-Of its checks, 24 pass, among them DRC (no marker), LVS, routing, IR drop, power and
-hold. Setup misses by 0.223 ns on 8 endpoints, 175 nets break the antenna rule and six
-SRAM pins break slew or load limits. Each miss stands in `signoff/pending` with its figure.
+The design is **signed off**: `signoff` gives SIGNOFF PASS on run 16, with all 29
+checks passing, among them DRC (no marker; density was not checked, as the command
+notes), LVS (SRAMs as black boxes), antenna, slack in both modes at every corner,
+electrical limits, IR drop, power and the gate-level bench; every own check passes too.
+`signoff/pending` keeps only bench cases that are not run and one extra mutant draw.
+Run 16 is the flow of commit `f8eaeb4` (judged at `67dd24d`, which changes only the
+pending list): its ECO, extraction, fix and view stages ran on the detailed routes of
+a clean-checkout build (run 10; the stages before the ECO are unchanged since
+`5ac08f3`). A single `make signoff` of this flow from an empty build folder has not run
+yet.
 
-The flow has changed since run 09 (commits `29e0c7e` to `b9b74ef`): antenna diodes and
-jumpers on the global routes and again in the ECO, removal of hold buffers that the
-routed clock trees no longer need, buffers at far-reaching SRAM outputs, repair margins
-in the ECO, and global-routing layer adjustments that leave no overflow. Run 10 took
-that flow from a clean checkout through global routing (0 overflows), detailed routing
-(0 violations, 12 antenna nets left before the ECO) and the ECO's repair (setup -0.005
-ns and hold +0.078 ns / +0.050 ns on its estimates). The ECO's full detailed route then
-ended with 269 Metal4 shorts over `u_bank[2]`, so run 10 has no clean layout and no full
-verdict. A partial `signoff` run on that layout gave setup -0.049 ns on 1 endpoint,
-recovery -0.002 ns on 1, fast-corner hold -0.020 ns on 6 `smp_data` input paths, every
-SRAM pin within its slew and load limits, 21 antenna nets and 54.005% utilization
-(`runs/10_closure_flow.rst`); these figures come from a layout with shorts and close
-nothing.
+Since run 09 the flow has gained: antenna diodes and jumpers on the global routes and
+on the detailed routes, hold-buffer recovery judged at each corner, port budgets read
+after the parasitics, buffers at far-reaching SRAM outputs, layer adjustments that leave
+no global-route overflow, a full global route after the ECO's repair, and a fix stage
+that repairs the last misses on the extracted routes and reroutes only what it changes
+(`runs/11_eco_rework.rst`).
 
 ## Targets and results
 
@@ -43,15 +40,15 @@ sources it ran on.
 | full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | bench `test=workload`, `7636a2e` |
 | size at the first synthesis | about 31,000 logic cells | 30,199 with `LANES` = 2 (38,683 with 4), so `LANES` = 2 | run 01, `64b3e5f` |
 | size after timing fixes | recorded | 34,694 logic cells synthesized, 745,383 um2 of cells placed | run 03, `ddd22cf` |
-| utilization | 53% routed (52 to 54%) | 54.14% routed (874,158 um2 of cells and 519,478 um2 of macros over the core), over the target | run 09, `5b03f30` |
-| global routing | no overflow | 0 overflows (230 in run 09) | run 10, `5ac08f3` |
+| utilization | 53% routed (52 to 54%) | 53.4% routed (854,310 um2 of cells and 519,478 um2 of macros over the 2,574,100 um2 core) | run 16, `f8eaeb4` |
+| global routing | no overflow | 0 overflows at the global-route stage (run 10) and at the ECO's full global route (run 14) | runs 10 and 14, `5ac08f3` and `fcdfbd9` |
 | outline | 1.6:1, west and east edges long, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um (2.5741 mm2) | `5af0578` |
-| gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | run 09, `5b03f30` |
-| static IR drop | 3% per rail | 0.23% VDD, 0.19% VSS at 170 feed points each | run 09, `5b03f30` |
-| routed timing | setup and hold met in both modes at every corner | setup -0.223 ns on 8 endpoints (func, slow); hold +0.110 ns slow, +0.036 ns fast; recovery and shift mode met | run 09, `5b03f30` |
-| power | recorded | 88.8 mW on the workload, typical corner | run 09, `5b03f30` |
-| DRC, LVS | no marker, clean | no DRC marker (main and extra rules, 59 minutes); LVS clean, SRAMs as black boxes | run 09, `5b03f30` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; antenna, slack and electrical open; routing, LVS and record failed only on the pending rows and recorded figures of run 07, renewed since | run 09, `5b03f30` |
+| gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | run 16, `f8eaeb4` |
+| static IR drop | 3% per rail | 0.23% VDD, 0.48% VSS at 170 feed points each | run 16, `f8eaeb4` |
+| routed timing | setup and hold met in both modes at every corner | setup +0.082 ns, recovery +0.481 ns (func, slow); hold +0.094 ns slow, +0.083 ns typical, +0.020 ns fast, both modes | run 16, `f8eaeb4` |
+| power | recorded | 87.3 mW on the workload, typical corner | run 16, `f8eaeb4` |
+| DRC, LVS | no marker, clean | no DRC marker (main and extra rules; density not checked); LVS clean, SRAMs as black boxes | run 16, `f8eaeb4` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (`signoff run signoff/ftrg.toml -j 8 --record`, figures in `runs/signoff.csv`) | run 16, flow `f8eaeb4`, judged at `67dd24d` |
 
 ## What is closed and what is open
 
@@ -75,51 +72,53 @@ Closed:
   `flow/ftrg_shift.sdc`) and the flow from RTL to GDS and hand-off views, with a
   timing ECO on the extracted routes.
 - `make signoff` from a clean checkout to GDS, views, `signoff` and the own checks
-  (run 09).
-- Global routing without overflow: 0 overflows in run 10 (`5ac08f3`), against 230 in
-  run 09, after Metal2, Metal3 and Metal4 gave up fewer tracks to the adjustments.
-- Antenna diodes and jumpers in the flow: `repair_antennas -allow_congestion` on the
-  global routes (run 10: 132 violations to 0, 154 diodes, 27 jumpers; 12 nets left on
-  the detailed routes, against 100 in run 09) and again on the ECO's global routes
-  (97 to 0).
+  (run 09, `5b03f30`). Runs 13 to 16 reran the ECO and later stages of the current
+  flow on the detailed routes of run 10's clean-checkout build (stages before the ECO
+  unchanged since `5ac08f3`); no single `make signoff` of the current flow from an empty
+  build folder has run yet.
+- Global routing without overflow (run 10 and the ECO's global routes of runs 13 to 16).
+- Antenna: diodes and jumpers on the global routes, on the ECO's global routes and on
+  the fix stage's detailed routes; 0 nets break the rule in run 16 (175 in run 09).
+- Electrical limits: every pin within its slew, load and fanout limits in run 16, the
+  SRAM pins too (SRAM outputs whose nets reach over 200 um are buffered in the ECO).
+- Utilization: 53.4% in run 16 (854,310 um2 of cells and 519,478 um2 of macros over the
+  2,574,100 um2 core), within 52 to 54%; the floorplan and scan target check passes on
+  the final database.
+- Timing in both modes at every corner (run 16): setup +0.082 ns, recovery +0.481 ns,
+  hold +0.094 ns slow and +0.020 ns fast, after the per-corner hold-buffer recovery
+  (1,414 buffers removed), port budgets counted from the mean clock arrival at each
+  corner, and the fix stage.
+- Own checks on run 16: floorplan and scan targets, the scan shift through all eight
+  chains (140 s), the reset-domain check and the four-state reset simulation pass.
 - RTL freeze at `ddd22cf`; the outline is fixed with it (see the table and
   `doc/spec.rst`).
 
 Open:
 
-- Sign-off of the routed layout. The last layout that `signoff` judged is run 09's:
-  setup at the slow corner misses by 0.223 ns on 8 endpoints inside `u_input`; 175
-  nets break the antenna rule (that flow inserted no diodes); two SRAM address pins of
-  `u_bank[0]` exceed their slew limit and four SRAM `DOUT` pins their 64 fF load limit.
-  The causes and the flow changes that answer them are in `runs/10_closure_flow.rst`:
-  the failing paths carried five or six hold buffers each, which the tree stage had
-  inserted against estimated clock arrivals, and the resizer does not repair an SRAM
-  output. Run 10's layout has 269 shorts from its ECO route (below), so the judged
-  figures stay those of run 09; the partial run on it is in the record.
-- Routed utilization is 54.14% in run 09 against 52 to 54%. Hold buffers took 47,352 um2
-  of its cells; the ECO now removes those that keep 0.10 ns of hold slack without their
-  delay (374 in run 10), and the measured figure waits for run 10's final layout.
-- Own checks on run 09: the scan shift simulation (8 chains, 177 s), the reset-domain
-  check and the four-state reset simulation pass; the floorplan and scan target check
-  fails on the routed utilization alone (`routed_utilization` in `signoff/pending`).
-- The ECO's full detailed route of run 10 ended after 40 passes with 269 Metal4 shorts
-  over `u_bank[2]`: the ECO's incremental global router had put repaired nets on Metal4
-  over the bank, where the flow closes it, since the ECO did not set the routing layers
-  and layer adjustments of the global-route stage. The ECO now sets them, keeps its
-  repaired database before the route (`12_eco_unrouted.odb`) and writes the router's
-  violations every five passes; no run has used these changes yet.
-- Utilization of run 10's final database: 54.005% (870,667 um2 of cells), just over
-  54%. The ECO removed 374 hold buffers and its hold repair inserted 413.
+- A single `make signoff` of the current flow from an empty build folder has not run
+  yet: run 16 is the current flow's ECO, extraction, fix and view stages on run 10's
+  detailed routes (stages before the ECO unchanged since `5ac08f3`). On this machine
+  it takes about two hours to GDS (run 10's stages to the detailed route 58 min, run
+  14's ECO 36 min, run 16's fix stage 24 min) and 43 min of `signoff`.
+- `u_s2_queue.s2_record` lies far from the queue's SRAM: run 15 missed setup by
+  0.0072 ns on `A_DOUT[4]` through four repeaters, which the fix stage's drive-16
+  repeaters cover in run 16 (+0.082 ns). The plan puts every capture register at its
+  SRAM pin; the placement does not hold these registers there.
 - Not run, because each needs 2^23 to 2^24 strobes (40 to 85 s of simulation against a
   budget of 40 s for all runs): the literal R3 case, ageing at a toggle of timestamp
   bit 23, and the age-based stale rule of review case S5.
 - One further mutant draw (`--seed 3`) reaches 24 of 30 against the bar of 26; its
   survivors are in `doc/verification.rst`.
 - The flow does not repeat bit for bit from detailed placement on: two clean runs of the
-  same stage inputs gave 211 and 230 global-route overflows.
-- The ECO's repair acts on estimates, and its full detailed route then changes every
-  wire, so its margins (0.10 ns setup, 15% slew, 25% load) stand in for what it cannot
-  see; run 09 lost 0.15 ns of setup that way.
+  same stage inputs gave 211 and 230 global-route overflows (runs 08 and 09).
+- The ECO repairs on estimates and then routes the whole design again, so its figures
+  move at the final route (run 13: recovery by 0.30 ns on one reset tree). The fix
+  stage repairs on the extracted routes, but only by upsizing buffers on failing paths:
+  the resizer could not run on the routed database (`runs/11_eco_rework.rst`).
+- The clock-tree stage reads the SDC again after the tree before any parasitics, so its
+  hold repair counts the port budgets from a reference pin picked on unwired clock
+  arrivals; the ECO, which reads them after the extracted routes, decides the final
+  buffers.
 
 ## Using the repository
 
@@ -142,7 +141,9 @@ the flow's platform files in `$FLOW_HOME`.
 committed files. A stage reruns only when the content of its inputs changes. The stages
 are synthesis, floorplan, power grid, scan insertion, global placement, repair,
 detailed placement, scan restitching, clock trees, global routing, detailed routing,
-a timing ECO on the extracted routes (with antenna diodes), and the final database.
+a timing ECO on the extracted routes with a full reroute, an extraction in a session of
+its own, a fix stage that repairs the last misses on those parasitics and reroutes only
+what it changes (with antenna diodes on the detailed routes), and the final database.
 
 The block is one flat level, so the sign-off timing of the block is its flat timing and
 there is no separate flat-timing script. The SDCs set no slew limit on clock paths, so
