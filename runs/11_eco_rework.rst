@@ -54,8 +54,8 @@ Run 11: the ECO with the constraints after the parasitics
 
 Commit ``74f4126``. The ECO started from the same figures as run 10, with more hold TNS
 at the fast corner (-24.092 against -16.104 ns) since the port budgets now count from the
-mean, and inserted 643 delay cells where run 10 had inserted 653 (the log's "Inserted 166
-hold buffers" counts insertion points). Its database before the route held 871,184 um2
+mean, and its hold repair added 643 delay cells (the log's "Inserted 166 hold buffers"
+counts insertion points). Its database before the route held 871,184 um2
 of cells (54.0%). The run was stopped in the second pass of its detailed route for run 12.
 
 Run 12: hold recovery per corner, incremental guides
@@ -71,8 +71,8 @@ with 308 shorts after pass 5 (198 on Metal4, 91 on Metal2, 19 on Metal3), 188 of
 against the routing obstructions over the SRAMs. Setting the global-route stage's
 layers and adjustments before incremental routing (``481e7a0``) had not changed it. The
 incremental router's guides of the shorted nets wander along the bank's edge: the
-guides of ``crossing_net_27412080`` were 18 boxes at the global-route stage and 47 in the
-ECO, with Metal2 and Metal4 boxes on the column of u_bank[2]'s east edge. The run was
+guides of ``crossing_net_27412080`` were 18 boxes at the global-route stage and 47 in run
+11's ECO, with Metal2 and Metal4 boxes on the column of u_bank[2]'s east edge. The run was
 stopped after pass 5.
 
 Run 13: a full global route before the ECO's detailed route
@@ -87,7 +87,7 @@ routes: 19 jumpers and 72 diodes, then 1 and 3, then 1. Detailed route::
 
 ECO stage 2,213 s in all. ``check_antennas`` on the routes found 6 nets.
 
-Sign-off, ``signoff run signoff/ftrg.toml -j 8 --record`` (full run, 2,453 s for DRC):
+Sign-off, ``signoff run signoff/ftrg.toml -j 8 --record`` (full run; DRC ended 2,453 s in):
 SIGNOFF FAIL, 26 checks pass; DRC, LVS, routing, IR drop, goals, power and every
 electrical limit pass; failed: electrical only because its pending row no longer has a
 miss; open: antenna and slack.
@@ -102,8 +102,8 @@ hold, func      +0.110 / +0.036 ns     +0.091 ns slow, +0.033 ns fast
 hold, shift     met                    -0.246 ns, 4 ends (``presetn`` to
                                        ``u_regs.acknowledge_toggle``)
 electrical      2 slew, 4 load pins    every pin within its limits
-antenna         175 nets               6 nets, worst ratio 365.9 against 200
-                                       (``net7689`` at ``fanout7856/A``)
+antenna         175 nets               6 nets; of the three listed, ratios 204
+                                       to 366 against 200
 DRC, LVS        clean                  clean
 power           88.8 mW                87.3 mW
 cells           874,158 um2 (54.14%)   853,995 um2 (53.36%)
@@ -139,7 +139,7 @@ fast; the shift-mode miss of run 13 is gone); recovery -0.125 ns on the same 8 r
 pins of ``u_search.operand[1]``; setup -0.0047 ns on 1 endpoint,
 ``u_s2_queue.u_ram.u_macro/A_DOUT[4]`` to ``u_s2_queue.s2_record[4]``, through four
 ``sg13g2_buf_8`` repeaters, since the capture register lies far from the queue's SRAM;
-12 antenna nets (worst ratio 235.9); every electrical limit met; LVS, IR drop, routing
+12 antenna nets (the three listed at ratios 210 to 236); every electrical limit met; LVS, IR drop, routing
 and power passed.
 
 Views timed without wires
@@ -191,8 +191,8 @@ inserted 14 diodes, and the second route ended clean (``163 19 6 0``), with 0 an
 nets. Fix stage 1,631 s. The final report, now on the SPEF, gave setup -0.007 ns and hold
 +0.090 / +0.025 ns.
 
-Sign-off (full run, stopped in DRC once run 16 was ready): every antenna, electrical and
-utilization limit met, hold met in both modes (+0.090 ns slow, +0.025 ns fast), recovery
+Sign-off (full run, stopped in DRC once run 16's timing had passed): every antenna and
+electrical limit met (both items failed only on their pending rows, which had no miss left), hold met in both modes (+0.090 ns slow, +0.025 ns fast), recovery
 +0.068 ns, LVS, IR drop, routing and power passed; setup -0.0072 ns on 1 endpoint,
 ``u_s2_queue.u_ram.u_macro/A_DOUT[4]`` to ``u_s2_queue.s2_record[4]`` through four
 ``sg13g2_buf_8`` repeaters. The own checks passed, with 53.4% utilization
