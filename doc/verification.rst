@@ -540,7 +540,7 @@ chain clock  flops  buffers delay cells  inverted  bits checked
 ===== ====== ====== ======= ============ ========= ============
 
 On the final netlist of run 09 (49,804 instances) the check passed in 177 s with the
-same chain lengths.
+same chain lengths, and on that of run 16 (48,738 instances) in 140 s.
 
 Self-test
 ~~~~~~~~~
