@@ -25,7 +25,7 @@ RUN_STAGE = FTRG_OUT=$(FLOW_DIR) FTRG_TOP="$(TOP)" FTRG_RTL="$(RTL_FILES)" FTRG_
 SESSION = flow/settings.tcl flow/common.tcl
 
 .PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
-  scan_stitch cts cts_shift global_route detail_route eco eco_extract fix finish route gds views signoff signoff-checks \
+  scan_stitch cts cts_shift global_route detail_route eco eco_extract fix fix_extract fix_report finish route gds views signoff signoff-checks \
   check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
   check-scan-shift-selftest ci-place count clean-flow
 
@@ -100,7 +100,20 @@ fix: eco_extract
 	@$(RUN_STAGE) fix $(FLOW_DIR)/13_fix.odb $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/12_eco_slow.spef \
 	  $(FLOW_DIR)/12_eco_fast.spef flow/fix.tcl $(SESSION) flow/ftrg_func.sdc -- $(OPENROAD) flow/fix.tcl
 
-finish: fix
+# Timing of the fixed routes at each corner and mode, one session each, before the final stages
+fix_extract: fix
+	@$(RUN_STAGE) fix_extract $(FLOW_DIR)/13_fix_fast.spef $(FLOW_DIR)/13_fix.odb flow/extract.tcl $(SESSION) \
+	  -- env FTRG_STAGE=13_fix $(OPENROAD) flow/extract.tcl
+
+fix_report: fix_extract
+	@for corner in slow fast; do for mode in func shift; do \
+	  $(RUN_STAGE) fix_report_$${corner}_$$mode $(FLOW_DIR)/reports/13_fix_timing_$${corner}_$$mode.txt \
+	    $(FLOW_DIR)/13_fix.odb $(FLOW_DIR)/13_fix_$$corner.spef flow/fix_report.tcl $(SESSION) flow/ftrg_$$mode.sdc \
+	    -- env FTRG_STAGE=13_fix FTRG_CORNER=$$corner FTRG_MODE=$$mode $(OPENROAD) flow/fix_report.tcl || exit 1; \
+	done; done
+	@cat $(FLOW_DIR)/reports/13_fix_timing_*.txt
+
+finish: fix_report
 	@$(RUN_STAGE) finish $(FLOW_DIR)/final.odb $(FLOW_DIR)/13_fix.odb flow/finish.tcl $(SESSION) \
 	  flow/ftrg_func.sdc -- $(OPENROAD) flow/finish.tcl
 
@@ -147,7 +160,9 @@ OWN_CHECKS = \
   "$(MAKE) --no-print-directory check-floorplan-routed" \
   "$(MAKE) --no-print-directory check-scan-shift" \
   "$(MAKE) --no-print-directory check-reset-domains" \
-  "tb/run_reset_xcheck.sh"
+  "tb/run_reset_xcheck.sh" \
+  "$(MAKE) --no-print-directory long-cases" \
+  "$(MAKE) --no-print-directory check-views"
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -216,7 +231,7 @@ clean-flow:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CONFIG = signoff/ftrg.toml
 
-.PHONY: ci ci-function ci-early ci-reset check-reset-domains
+.PHONY: ci ci-function ci-early ci-reset check-reset-domains long-cases check-views check-views-selftest
 
 # Bench, coverage and mutants on the RTL
 ci-function:
@@ -241,5 +256,19 @@ check-reset-domains: synth
 ci-reset:
 	tb/run_reset_xcheck.sh
 
-ci: ci-function ci-early check-reset-domains ci-reset
+# Cases of over 2^23 strobes, outside the signoff bench: R3 across the wrap, bit-23 ageing, S5 stall
+LONG_CASES_DIR ?= build/long_cases
+long-cases:
+	tb/long/run_long_cases.sh -o $(LONG_CASES_DIR)
+
+# Hand-off views as the chip team reads them, after the sign-off run that they are compared with
+PYTHON_EXE ?= /opt/eda/bin/python
+check-views:
+	$(PYTHON_EXE) flow/check_views.py --views $(VIEWS_DIR) --signoff build/signoff/ftrg --work build/views_check
+
+check-views-selftest:
+	$(PYTHON_EXE) flow/check_views.py --selftest --views $(VIEWS_DIR) --signoff build/signoff/ftrg \
+	  --work build/views_check
+
+ci: ci-function ci-early check-reset-domains ci-reset long-cases
 	@echo "ci: all checks passed"

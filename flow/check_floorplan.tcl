@@ -328,6 +328,38 @@ foreach region [$block getRegions] {
     [format "%d of %d members inside" $inside $total]
 }
 
+# Read capture registers beside each SRAM's pin edge
+# Legalization may push a register one row beyond its strip.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set capture_reach [expr {$macro_halo + $capture_depth + $row_height}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set pin_y 0.0
+  set pins 0
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin_y [expr {$pin_y + [center_y [$iterm getBBox]]}]
+      incr pins
+    }
+  }
+  set south [expr {$pins && $pin_y / $pins < [center_y $box]}]
+  set registers [capture_registers $macro]
+  set outside 0
+  set farthest 0.0
+  foreach inst $registers {
+    set cell [$inst getBBox]
+    set gap [microns [expr {$south ? [$box yMin] - [$cell yMax] : [$cell yMin] - [$box yMax]}]]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set farthest [expr {max($farthest, $gap)}]
+    if {$gap < 0 || $gap > $capture_reach || $x < [$box xMin] || $x > [$box xMax]} {
+      incr outside
+    }
+  }
+  result [expr {[llength $registers] && !$outside}] capture_[plain_name $macro] [format \
+    "%d of %d read capture registers beyond %.2f um of the %s pin edge, farthest at %.2f um" $outside \
+    [llength $registers] $capture_reach [expr {$south ? "south" : "north"}] $farthest]
+}
+
 # Scan chains
 set domains [scan_domains]
 set units [scan_units $domains]

@@ -225,6 +225,45 @@ proc join_regions {} {
   puts "$joined cells joined a region"
 }
 
+# Registers that capture an SRAM's read data, found through buffers from its output pins
+# Any other cell on a read net is an error, since the capture rule would then miss that path.
+proc capture_registers {macro} {
+  set registers {}
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$load getMTerm] getName]
+      if {[[$inst getMaster] isSequential] && $pin eq "D"} {
+        if {$inst ni $registers} {
+          lappend registers $inst
+        }
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        error "[$macro getName] read net [$net getName] reaches $pin of [$inst getName] ($master)"
+      }
+    }
+  }
+  return $registers
+}
+
 proc report_timing_summary {title} {
   global corners
   puts "timing $title"

@@ -48,7 +48,6 @@ repair_timing -hold -hold_margin $tree_hold_margin
 remove_rebuffer_chains
 join_regions
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Report

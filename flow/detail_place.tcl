@@ -17,12 +17,13 @@ estimate_parasitics -placement
 report_timing_summary "after legalization"
 
 # Repair what legalization moved, then legalize the new cells
+# No optimize_mirroring: it walks nets in the order of their addresses, so two builds of one commit
+# mirrored 19,240 and 19,241 cells, and every later stage differed. It gained 1.3% of wire length.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Report

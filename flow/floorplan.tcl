@@ -252,16 +252,20 @@ place_row [port_bits $north_east_pins] north $north_pin_layers $east_column_left
 # Every cell keeps its unit's name through synthesis, so a region holds whole units. The global placer
 # keeps each region's group inside it and every other cell outside, as a fence. Cells that repair and
 # the clock tree add later join the region where they stand (join_regions).
-proc add_region {name box prefixes} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
+proc create_region {name box} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
   lassign $box left bottom right top
   odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
-  set group [odb::dbGroup_create $region $name]
+  return [odb::dbGroup_create $region $name]
+}
+
+proc add_region {name box prefixes} {
+  set block [ord::get_db_block]
+  set group [create_region $name $box]
   set members 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
       continue
     }
     set inst_name [plain_name $inst]
@@ -277,6 +281,37 @@ proc add_region {name box prefixes} {
     error "region $name holds no instance of $prefixes"
   }
   puts [format "region %-12s %5d cells in (%.0f %.0f) (%.0f %.0f)" $name $members {*}$box]
+}
+
+# Hold each SRAM's read capture registers in a strip beside its pin edge
+# Placed freely, the queue's s2_record registers drifted toward their loads in the east column and
+# the read data crossed four repeaters. The strip starts at the halo and spans the macro's width.
+foreach item $macro_stack {
+  lassign $item kind key facing
+  if {$kind ne "macro"} {
+    continue
+  }
+  if {$facing eq "south"} {
+    set top [expr {$macro_bottom($key) - $macro_halo}]
+    set bottom [expr {$top - $capture_depth}]
+  } else {
+    set bottom [expr {$macro_top($key) + $macro_halo}]
+    set top [expr {$bottom + $capture_depth}]
+  }
+  set capture_box($key) [list $macro_left $bottom $macro_right $top]
+  set registers [capture_registers $macro($key)]
+  if {![llength $registers]} {
+    error "no capture register found for the $key macro"
+  }
+  set group [create_region capture_$key $capture_box($key)]
+  foreach inst $registers {
+    if {[$inst getGroup] ne "NULL"} {
+      error "capture register [$inst getName] is already in [[$inst getGroup] getName]"
+    }
+    $group addInst $inst
+  }
+  puts [format "region %-12s %5d cells in (%.0f %.0f) (%.0f %.0f)" capture_$key [llength $registers] \
+    {*}$capture_box($key)]
 }
 
 add_region west [list $core_left $core_bottom [expr {$core_left + $west_column_width}] $core_top] \
@@ -303,9 +338,9 @@ for {set index 0} {$index < [llength $macro_stack]} {incr index} {
   set channel [lindex $macro_stack [expr {$index + $step}] 1]
   set middle [expr {($channel_top($channel) + $channel_bottom($channel)) / 2}]
   if {$facing eq "south"} {
-    set lane_span($bank) [list $middle $channel_top($channel)]
+    set lane_span($bank) [list $middle [lindex $capture_box($key) 1]]
   } else {
-    set lane_span($bank) [list $channel_bottom($channel) $middle]
+    set lane_span($bank) [list [lindex $capture_box($key) 3] $middle]
   }
 }
 foreach lane [lsort -integer $lanes] {

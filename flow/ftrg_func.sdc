@@ -35,7 +35,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads (pF)
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing models leave the port drivers out, since the chip's own drivers come with their use.
+if {!([info exists ::timing_model] && $::timing_model)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Outside timing counts from the mean clock arrival at the registers

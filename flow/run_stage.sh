@@ -24,14 +24,15 @@ for input in "${inputs[@]}"; do
   fi
 done
 
-# Hash inputs, command and design variables
+# Hash inputs, command, design variables and any thread count given for a trial run
 # The stage is skipped when the hash equals the stamp of its last good run, so a rewrite that leaves
 # a file unchanged does not rerun what follows.
 stamp=$FTRG_OUT/$name.sha256
 log=$FTRG_OUT/logs/$name.log
 mkdir -p "$FTRG_OUT/logs"
 digest=$({
-  printf '%s\n' "$*" "top=${FTRG_TOP:-}" "lanes=${FTRG_LANES:-}" "include=${FTRG_INC:-}"
+  printf '%s\n' "$*" "top=${FTRG_TOP:-}" "lanes=${FTRG_LANES:-}" "include=${FTRG_INC:-}" \
+    "threads=${FTRG_THREADS:-}"
   sha256sum "${inputs[@]}" | cut -d' ' -f1
 } | sha256sum | cut -d' ' -f1)
 if [[ -f $stamp && -f $output && $(<"$stamp") == "$digest" ]]; then

@@ -90,6 +90,9 @@ set north_pin_layers {Metal2 Metal4}
 set region_units(west) {u_input u_sum}
 set region_units(east_north) {u_ring u_regs u_apb}
 set region_units(east_south) {u_reduce u_out u_search.operand[0] u_search.operand[1]}
+# Each SRAM's read capture registers stand in four rows beyond the halo on its pin side, at about half
+# density for the 61 registers of the queue over its 784 um width.
+set capture_depth 15.12
 
 # Power grid
 # The SRAM straps repeat every 12 um, so that each VDD!, VDDARRAY! and VSS! section of the 64x64 queue,
