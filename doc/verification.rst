@@ -114,8 +114,7 @@ Runs
 
 All twelve runs are listed in the ``bench`` entry of ``design.json``. Times are wall
 times on the RTL with two lanes (Verilator, one thread), and records is the number
-checked. Together the runs take 6.9 s one after another, and about 8 s of run time
-under ``signoff``.
+checked. Together the runs take about 8.5 s of run time under ``signoff``.
 
 ============ ====== ======== ============= ==========================================================================
 run          time   records  findings      what it covers
@@ -169,11 +168,13 @@ overflow     0.6 s  89       R18           68 S2s with the builder held: 64 queu
                                            queue level 64 in ``STATUS``, the overflow flag on the first record
                                            only. Then 24 S2s that reach the queue while it drains, so that queue
                                            writes and reads meet.
-ring         0.1 s  12       R4, R15       A search with 700 valid S1s, which needs every bit of the fill count.
+ring         0.2 s  13       R4, R15       A search with 700 valid S1s, which needs every bit of the fill count.
                                            1,030 S1s, multiplicity 1,024 with ``ring_full`` and ``mult_veto``, and an
                                            ``APPLY`` in the middle of that search of limits that would each reject
                                            the oldest S1s. Then ten searches each with an S1 written in every
-                                           second cycle, and ``SEARCH_CYCLES`` at the full-search length.
+                                           second cycle, and ``SEARCH_CYCLES`` at the full-search length. Last,
+                                           1,022 S1s after a timestamp write, so that lane 1 drains two cycles
+                                           before lane 0.
 filter       0.4 s  20       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
                                            256, each after noise left in the delay line, a rewrite of the same
                                            width, and S2s whose edges fall in heavy noise. Six S1s at ratio 2/256
@@ -290,7 +291,10 @@ S4    wrap, S1 at 0x000100 and S2     fill count not cleared by a timestamp writ
       behind a timestamp write
 S4    wrap, twenty queued S2s         queued S2s not made stale by a timestamp     ``stale got 0 expected 1``
                                       write
-S5    not run, see Not covered
+S5    long case stall_s5,            no stale flag by age (``no-age-flag``), or   multiplicity 1,020 against 0,
+      ``eb_ready`` low for           an age flag that clears when the age wraps   not stale
+      16,796,942 samples in          (``age-not-sticky``)
+      mid-search
 ===== ============================== ============================================ =====================================
 
 The sweep in the backpressure run fills the ring with 1,024 S1s whose match alternates
@@ -330,9 +334,9 @@ are 85% of the 30 mutants drawn over all modules and 70% of the 20 in control lo
 ========= ========================== ========================== ==========
 draw      all modules                control logic              time
 ========= ========================== ========================== ==========
-default   29 of 30 (five set aside)  19 of 20                   256 s
+default   29 of 30 (one set aside)   19 of 20                   256 s
 seed 2    30 of 30 (two set aside)   17 of 20                   261 s
-seed 3    24 of 30, below the bar    18 of 20                   397 s
+seed 3    25 of 30, below the bar    18 of 20                   345 s
 ========= ========================== ========================== ==========
 
 The steps below were added for mutants that an earlier bench let through.
@@ -353,7 +357,17 @@ core never sees the APB reset level                  apb_reset, timestamp write 
 search start flag without reset                      reset_sweep, core reset around a search start
 bit 4 of the stale count lost on a pop               wrap, twenty S2s made stale by one write
 ``SEARCH_CYCLES`` loaded with every new span         backpressure, a shorter search after the held one
+lane 0's finished flag set at the start of a search  ring, 1,022 S1s after a timestamp write
 ==================================================== ===================================================
+
+The last step of the ring run empties the ring with a timestamp write and then writes
+1,022 S1s from a write pointer that is a multiple of four, all of which match the next
+S2. The last turn of that search reads the two oldest S1s from banks 0 and 1 and two
+rows beyond the fill count from banks 2 and 3, so lane 1 drains two cycles before lane
+0. A search that ends when lane 1 alone has finished misses the match of lane 0's last
+read, and the record then gives a multiplicity of 1,021 against 1,022. The generator
+checks the write pointer and the fill count at the start of that search and refuses the
+case if either is not as intended.
 
 The mutants below survive, for the reasons given with each.
 
@@ -365,18 +379,22 @@ The mutants below survive, for the reasons given with each.
   364 cycles after its timer saturates, so bits below 9 can never show and the next few
   seldom do. A search whose last read came within a few cycles of the end of its hold
   would be needed, and the start of a search is not specified to the cycle.
-* The bit-23 toggle flag never raised. As the list below says, a toggle that can drop
-  entries comes 2^23 strobes after the last timestamp write.
+* The bit-23 toggle flag never raised (the age tick stuck at 0 in the seed 2 control
+  draw). A toggle that can drop entries comes 2^23 strobes after the last timestamp
+  write, which no bench run reaches within 40 s. The long case ageing23 fails on it, as
+  the table of faulty copies under Long cases shows.
 * The ring's copy of the lane phase stuck or inverted, or the write pointer bit of its
   comparison stuck. The copy only chooses the turn in which a ring write takes its bank.
   A lane whose turn is taken waits, and then skips one of its oldest rows, which that
   write has replaced with an S1 newer than the S2. Only whether a write lands just
   before or just after its lane reads the last row can change, and the generator refuses
   every case in which that matters.
-* Lane 1's report of a read of its second bank lost, and lane 0's finished flag set
-  early. Both lanes share the enable and the bank alternation, so they read and finish
-  in the same cycles. They differ only when a ring write takes one lane's port at the end
-  of a hold in the first or last turn of a search, which the bench cannot aim at.
+* Lane 1's report of a read of its second bank lost. The search timer counts every
+  cycle in which either lane reads, and both lanes share the enable and the bank
+  alternation, so lane 0 reads in every cycle in which lane 1 reads its second bank.
+  Only a ring write that takes lane 0's port at the end of a hold in the first or last
+  turn of a search can leave lane 1 reading alone, and the bench cannot aim at that
+  cycle.
 * Lane 0 cleared straight from ``rst_n`` (the ``test_mode`` select stuck). The lane is
   cleared up to three cycles before the rest of the core and released three cycles
   early while its clock gate is closed. A record assembled from the cleared lane would
@@ -434,27 +452,56 @@ the situations where another reading would give a different record.
   that count.
 * An S2 queued before one bit-23 toggle and searched after it could be read as stale or
   not. No case has such an S2.
-* ``ring_full`` of a stale record and the pile-up veto of a search that is running when
-  the timestamp is written are not defined. No case depends on them.
+* ``ring_full`` of a stale record is set as for any other record, as the record table
+  states. The long case stall_s5 depends on it, and the RTL agrees.
+* The pile-up veto of a search that is running when the timestamp is written is not
+  defined. No case depends on it.
+
+Long cases
+----------
+
+Three cases need more than 2^23 strobes, so they run outside the ``signoff`` bench, whose
+runs must end within 40 s together. You run them with ``make long-cases``, or with
+``tb/long/run_long_cases.sh``, whose ``-o DIR`` moves the build from ``build/long_cases``.
+``tb/long/long_cases.py`` writes each case and its expected records and register values
+from the reference model, which skips long stretches at pedestal exactly. A C++ harness
+built with Verilator drives ``ftrg_top`` at its ports with a strobe in every cycle,
+compares every record field by field and prints its progress. The script needs
+Verilator, python3 and ``PDK_ROOT``, and fails on a missing tool or file, a build error, a
+crash, a time-out or any difference.
+
+========== ======================================================== ========== =======
+case       what it covers                                           strobes    time
+========== ======================================================== ========== =======
+wrap24     R3: an S1 at 0x000100 and an S2 2^24 + 5,000 samples     16,784,660 27.9 s
+           later give multiplicity 0, while an S1 and an S2 on
+           either side of the wrap pair
+ageing23   the fill count at the two toggles of bit 23 after a      8,525,390  15.0 s
+           timestamp write: 1,024 stays 1,024, then drops to 305,
+           and ``ring_full`` clears
+stall_s5   S5: ``eb_ready`` low for 16,796,942 samples in           16,841,750 22.2 s
+           mid-search of a full ring, with S1s written during the
+           stall that alias into the drift window, gives a stale
+           record with multiplicity 0
+========== ======================================================== ========== =======
+
+The three cases run side by side in about 45 s with the build. ``--broken NAME`` runs
+them on a copy of the RTL with one fault put back. Each copy fails as below and passes
+the cases not listed.
+
+================ ============================================= ========================================
+copy             change                                        failing cases
+================ ============================================= ========================================
+no-ageing        the bit-23 toggle flag never rises            all three (``STATUS`` 0x400 against
+                                                               0x131, multiplicity 2 against 1)
+no-age-flag      no stale flag by age                          stall_s5, multiplicity 1,020 against 0
+age-not-sticky   the age flag clears when the age wraps        stall_s5, multiplicity 1,020 against 0
+wrap-drift       drift taken without the modulo 2^24           wrap24 and ageing23
+================ ============================================= ========================================
 
 Not covered
 -----------
 
-* The long builder stall of S5 is not run. The stale flag by age needs an S2 held in
-  its search for 2^23 samples, 8,388,608 strobes or about 60 ms of simulated time. The
-  RTL simulates at about 1.3 ms a second, so this step alone would take about 45 s,
-  more than the 40 s for all runs. A ``TIMESTAMP`` write cannot stand in for the
-  strobes, because it makes the S2 stale by itself (S4). A bounded check needs the
-  timestamp as a free input of ``ftrg_s2_queue``: a formal property that
-  ``s2_stale`` is set one cycle after ``s2_ready`` with an age of 2^23 or more, or a
-  unit testbench that drives the timestamp. Neither is part of the bench.
-
-* The literal R3 case (an S2 2^24 + 5,000 samples after its S1) is not run. 2^24
-  strobes took 84 s of wall time on the RTL, twice the budget of all runs together. The
-  wrap run covers the ring clear of a timestamp write instead, and the ageing at bit-23
-  toggles and stale by age (2^23 samples) are not reached by any run. A timestamp write
-  restarts the count of S1s since a toggle, so the first toggle after it drops nothing,
-  and a second toggle is 2^23 strobes (about 42 s) later.
 * An S2 that arrives in the cycle in which a full queue is read (R18) is not aimed at,
   because either outcome is allowed and the expected records would differ.
 * An S1 written in the last cycle of a search (R4) is not aimed at from the ports. In

@@ -247,6 +247,7 @@ class Case:
         self.smp = SampleThread()
         self.ready = ReadyThread()
         self.ops = []
+        self.checks = []
         # The bench reads ID before its first command
         self.t_lo = 0
         self.t_hi = APB_MAX
@@ -837,6 +838,7 @@ def analyse_segment(case, segment):
                                           "dequeue" % name)
         item["s1_inside"] = sum(1 for event in events if event[1] == 1
                                 and event[2] > start_hi and event[3] < item["end_lo"])
+        item["ring_state"] = states[first_state]
         item["flags"] = {"stale": stale, "pileup": pileup, "ring_full": ring_full,
                          "overflow": False}
         item["valid"] = valid
@@ -1882,6 +1884,7 @@ def run_ring():
     s2_pulse(case, 1500, 30, rise=0)
     quiet(case, 900)
     case.smp.train(330, 1, 2000, 1, 0)
+    written = 1030
     quiet(case, 12)
     s2_pulse(case, 1500, 30, rise=0)
 
@@ -1903,13 +1906,52 @@ def run_ring():
     case.phase("an S1 train through every search")
     for index in range(10):
         case.smp.train(360 + index % 2, 1, 2000, 1, 0)
+        written += 360 + index % 2
         quiet(case, 12 + index % 2)
         s2_pulse(case, 1500, 30, rise=0)
         quiet(case, 12)
     case.smp.train(400, 1, 2000, 1, 0)
+    written += 400
     quiet(case, 300)
+    uneven_lane_drain(case, settings, written)
     final_checks(case)
     return case
+
+
+def uneven_lane_drain(case, settings, written):
+    """Clear the ring with a timestamp write and refill it with 1,022 S1s from a write
+    pointer that is a multiple of four. The last turn of the search then reads the two
+    oldest S1s from banks 0 and 1 and two rows beyond the fill count from banks 2 and
+    3, so lane 1 drains two cycles before lane 0. The record must still count the match
+    of lane 0's last read."""
+    padding = -written % 4
+    quiet(case, 600)
+    if padding:
+        case.smp.train(padding, 1, 2000, 1, 0)
+        quiet(case, 300)
+    limits = dict(settings, drift=(10, 4000))
+    case.configure([(m.TIMESTAMP, 0x100000)] + lane_writes(limits),
+                   "ring cleared by a timestamp write, drift window 4000")
+    case.phase("1022 S1s, then an S2 that matches them all")
+    case.smp.train(1022, 1, 2000, 1, 0)
+    quiet(case, 12)
+    s2_pulse(case, 1500, 30, rise=0)
+    quiet(case, 900)
+
+    # Check that the search sees the intended ring
+    def check(segments):
+        for item in segments[-1].accepted:
+            written_before, fill = item["ring_state"]
+            if fill != 1022:
+                continue
+            if written_before % 4 != 2 or len(item["valid"]) != 1022:
+                raise GenerationError("%s: the search with 1022 S1s starts at write pointer "
+                                      "%d with %d matches" % (case.name, written_before,
+                                                              len(item["valid"])))
+            return
+        raise GenerationError("%s: no search sees a fill count of 1022" % case.name)
+
+    case.checks.append(check)
 
 
 def run_filter():
@@ -2212,6 +2254,8 @@ def main():
             case = builder()
             finish(case)
             segments = analyse(case)
+            for check in case.checks:
+                check(segments)
         except GenerationError as error:
             print("  GENERATION FAILED: %s" % error)
             failed = True
