@@ -7,6 +7,7 @@ DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
 LANES ?=
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python
 OPENROAD ?= openroad -no_init -exit
 YOSYS ?= yosys
 
@@ -140,10 +141,12 @@ gds: finish
 # corner's clock to output.
 VIEWS_DIR = $(FLOW_DIR)/views
 views: gds
-	@$(RUN_STAGE) views_slow $(VIEWS_DIR)/ftrg_top_slow.lib $(FLOW_DIR)/final.odb flow/views.tcl $(SESSION) \
-	  flow/ftrg_func.sdc -- env FTRG_CORNER=slow $(OPENROAD) flow/views.tcl
-	@$(RUN_STAGE) views_fast $(VIEWS_DIR)/ftrg_top_fast.lib $(FLOW_DIR)/final.odb flow/views.tcl $(SESSION) \
-	  flow/ftrg_func.sdc -- env FTRG_CORNER=fast $(OPENROAD) flow/views.tcl
+	@$(RUN_STAGE) views_slow $(VIEWS_DIR)/ftrg_top_slow_early.lib $(FLOW_DIR)/final.odb flow/views.tcl \
+	  flow/early_liberty.py $(SESSION) flow/ftrg_func.sdc -- env FTRG_CORNER=slow PYTHON_EXE=$(PYTHON_EXE) \
+	  $(OPENROAD) flow/views.tcl
+	@$(RUN_STAGE) views_fast $(VIEWS_DIR)/ftrg_top_fast_early.lib $(FLOW_DIR)/final.odb flow/views.tcl \
+	  flow/early_liberty.py $(SESSION) flow/ftrg_func.sdc -- env FTRG_CORNER=fast PYTHON_EXE=$(PYTHON_EXE) \
+	  $(OPENROAD) flow/views.tcl
 	@for mode in func shift; do \
 	  $(RUN_STAGE) sdc_$$mode $(VIEWS_DIR)/ftrg_top_$$mode.sdc $(FLOW_DIR)/final.odb flow/write_sdc.tcl \
 	    $(VIEWS_DIR)/ftrg_top_slow.spef $(VIEWS_DIR)/ftrg_top_fast.spef $(SESSION) flow/ftrg_$$mode.sdc -- env FTRG_MODE=$$mode $(OPENROAD) flow/write_sdc.tcl || exit 1; \
@@ -262,7 +265,6 @@ long-cases:
 	tb/long/run_long_cases.sh -o $(LONG_CASES_DIR)
 
 # Hand-off views as the chip team reads them, after the sign-off run that they are compared with
-PYTHON_EXE ?= /opt/eda/bin/python
 check-views:
 	$(PYTHON_EXE) flow/check_views.py --views $(VIEWS_DIR) --signoff build/signoff/ftrg --work build/views_check
 

@@ -1,57 +1,116 @@
 Filefish-TRG integration
 ========================
 
-Filefish-TRG is hardened as one flat block, ``ftrg_top``, on IHP SG13G2. It holds the whole
-trigger function of the chip and six SRAM macros of the kit, runs its core at 140 MHz and
-its APB slave at 40 MHz, and is placed as a hard macro at the top level. This note gives
-what you need to place it, feed it and time it in the chip.
+``ftrg_top`` is the S1/S2 pairing trigger core of the trigger ASIC, hardened as one
+flat block on IHP SG13G2. It holds the whole trigger function of the chip and six SRAM
+macros of the kit. Its core runs at 140 MHz on ``clk`` and its APB3 slave at 40 MHz on
+``pclk``. You place it as a hard macro, feed it from the chip grid on TopMetal2 and
+time it with its Liberty views.
+
+Figures that come from a layout run name that run. The figures below are from run 16
+and will be replaced by those of the release build.
 
 Outline and layers
 ------------------
 
-================================ ==========================================
+The outline was fixed at RTL freeze and does not change between runs.
+
+================================ =============================================
 item                             value
-================================ ==========================================
-die                              1285.92 um wide, 2057.47 um tall
-core                             1265.76 um wide, 2033.64 um tall, from (10.08, 11.34)
-orientation                      west and east edges long, as drawn (R0)
-signal routing                   Metal1 to Metal5
-block supply straps              TopMetal1
-TopMetal2                        free for the chip, nothing is drawn on it
-================================ ==========================================
+================================ =============================================
+die                              1,285.92 um wide, 2,057.47 um tall
+core                             1,265.76 um wide, 2,033.64 um tall, from (10.08, 11.34)
+orientation                      R0, west and east edges long
+signal routing inside the block  Metal1 to Metal5
+block supply straps and pins     TopMetal1
+TopMetal2                        the chip's, the block draws nothing on it
+================================ =============================================
 
-The SRAM macros block Metal1 to Metal4 over the middle of the block, so the chip must not
-route through the block on those layers. Metal5 is used by the block's own signals and by
-its SRAM straps, so treat the whole outline as blocked up to TopMetal1.
+The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the block, so you must
+not route through it below TopMetal2. Signal pins are reached from outside the edge.
 
-Pins
-----
+Ports
+-----
 
-Every signal pin is on the die edge, on one of the layers below. The LEF abstract gives
-the exact places.
+Every signal pin is on the die edge. Each data input drives one buffer inside the
+block and each data output comes from one, so the pin loads in the views stay close
+to a single cell. The positions below are those of run 16. The LEF gives the exact
+shapes.
 
-=================================================== ====== ==============================
-ports                                               edge   layer
-=================================================== ====== ==============================
-``smp_data[511:0]``, ``smp_strobe``                 west   Metal3, stream 0 at the south
-``eb_record[127:0]``, ``eb_valid``, ``eb_ready``    east   Metal3, beside banks 1 and 2
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``,     north  Metal2 and Metal4, over the
-``scan_in[7:0]``, ``scan_out[7:0]``                        west column
-``pclk``, ``presetn`` and the APB3 ports            north  Metal2 and Metal4, over the
-                                                           east column
-``VDD``, ``VSS``                                    top    TopMetal1 straps
-=================================================== ====== ==============================
+=================================================== ====== ================ ==============================
+ports                                               edge   layer            position (run 16)
+=================================================== ====== ================ ==============================
+``smp_data[511:0]``, ``smp_strobe``                 west   Metal3           y 383 to 1,673 um, stream 0 at the south, strobe in the middle
+``eb_record[127:0]``, ``eb_valid``, ``eb_ready``    east   Metal3           y 474 to 745 um, between banks 1 and 2
+``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``,   north  Metal2 and        x 16 to 254 um, over the west column
+``test_mode``, ``rst_n``, ``clk``                          Metal4
+``pclk``, ``presetn``, ``psel``, ``penable``,       north  Metal2 and        x 1,102 to 1,259 um, over the east column
+``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,             Metal4
+``prdata[31:0]``, ``pready``, ``pslverr``
+``VDD``, ``VSS``                                    top    TopMetal1        17 straps each
+=================================================== ====== ================ ==============================
 
-Every data input drives one buffer inside the block and every output comes from one, so
-the pin capacitance and drive in the timing models stay close to a single cell. Each clock
-pin drives the root buffer of its tree.
+The port budgets are the specification's. Each counts from the mean arrival of the
+port's clock at the block's registers. The views give that arrival as the clock tree
+path of each clock pin, so you balance the chip's clock to it and then keep the
+budgets below.
+
+===================================== ======== ============== ==============
+ports                                 clock    input delay    output delay
+===================================== ======== ============== ==============
+``smp_data``, ``smp_strobe``          ``clk``  45% (3.213 ns)
+``eb_ready``                          ``clk``  65% (4.641 ns)
+``eb_record``, ``eb_valid``           ``clk``                 65% (4.641 ns)
+APB inputs and ``presetn``            ``pclk`` 45% (11.25 ns)
+``prdata``, ``pready``, ``pslverr``   ``pclk``                45% (11.25 ns)
+``scan_in[6:0]``, ``scan_out[6:0]``   ``clk``  45% (3.213 ns) 45% (3.213 ns)
+``scan_in[7]``, ``scan_out[7]``       ``pclk`` 45% (11.25 ns) 45% (11.25 ns)
+===================================== ======== ============== ==============
+
+The minimum delay is 0 on every port. The event builder sits at the far die edge
+behind its own skid buffer. The block raises ``eb_valid`` in cycle n only if
+``eb_ready`` was high in cycle n-2, so the builder must lower ``eb_ready`` while its
+skid buffer still has two free entries (see the interface description).
+
+Clocks and resets
+-----------------
+
+========== ============ ==================================================
+clock      period       use
+========== ============ ==================================================
+``clk``    7.14 ns      core logic and the six SRAMs
+``pclk``   25 ns        APB half of the register bridge
+shift      40 ns        both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high
+========== ============ ==================================================
+
+``clk`` and ``pclk`` are asynchronous to each other. Each enters one clock tree of the
+block. The clock uncertainty of the specification is 3% of the period for setup and
+50 ps for hold on ``clk``, and 0.75 ns and 50 ps on ``pclk``.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low,
+asserted asynchronously and released through a synchronizer on their own clock, so
+you can drive them from any domain. No port accepts a transfer while the logic behind
+it is in reset.
+
+=========== ============ ======================================================================
+reset       minimum      effect of this reset alone
+=========== ============ ======================================================================
+``rst_n``   100 ns       The whole core is cleared, configuration included, so ``run_enable`` is 0 afterwards and the core sends nothing until it is configured again. ``eb_valid`` is low and samples are ignored during the reset. Every APB access completes at once with ``pslverr`` high, no effect and ``prdata`` zero.
+``presetn`` 100 ns       The APB half is cleared and ``pready``, ``pslverr`` and ``prdata`` stay low. The core keeps running with its configuration.
+=========== ============ ======================================================================
+
+The 100 ns minimum (four ``pclk`` periods, 14 ``clk`` periods) holds with both clocks
+running. It covers the reset synchronizer of the domain, the reset-level synchronizer
+of the other domain and the toggle synchronizers of the bridge. The timestamp counts
+strobes from the end of the core reset.
 
 Power
 -----
 
-The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. Its grid is Metal1
-rails under every row, TopMetal1 straps over the whole core and Metal5 straps over each
-SRAM. The TopMetal1 straps are the block's supply pins:
+The block has one supply, ``VDD`` at 1.2 V nominal, with ground ``VSS``. Its grid is
+Metal1 rails under every row, TopMetal1 straps over the whole core and Metal5 straps
+over each SRAM that carry its supply pins up to TopMetal1. The TopMetal1 straps are
+the supply pins:
 
 ====== ================= ============ ============== ===============
 net    first strap at x  pitch        width          straps
@@ -60,72 +119,195 @@ VSS    23.68 um          75.6 um      2.2 um         17
 VDD    61.48 um          75.6 um      2.2 um         17
 ====== ================= ============ ============== ===============
 
-You must feed the block from horizontal TopMetal2 straps of the chip's grid, with a
-TopVia2 at every crossing with a TopMetal1 strap of the same net. The block's sign-off
-configuration feeds its static IR drop analysis at exactly these crossings:
+You must feed the block from horizontal TopMetal2 straps of the chip grid, with a
+TopVia2 at every crossing with a TopMetal1 strap of the same net. The block's own
+IR-drop analysis is fed at exactly these crossings:
 
 ====== =========================================== ==========================
 net    TopMetal2 strap centres (y, block origin)   feed points
 ====== =========================================== ==========================
-VDD    100 um, then every 200 um up to 1900 um     170 (10 straps x 17)
-VSS    200 um, then every 200 um up to 2000 um     170 (10 straps x 17)
+VDD    100 um, then every 200 um up to 1,900 um    170 (10 straps x 17)
+VSS    200 um, then every 200 um up to 2,000 um    170 (10 straps x 17)
 ====== =========================================== ==========================
 
-Straps at this pitch are 100 um apart, so the kit's rule for wide TopMetal2 lines running
-side by side (5 um of space above 5 um of width) does not bind them. A coarser chip grid
-than this one raises the block's drop, since every TopMetal1 strap then carries current
-further. The drop that the chip's own grid adds between its pads and these feed points
-comes on top of the block's figure, so the two together must stay within the 3% limit of
-the specification.
+The specification allows 3% static drop per rail for the chip and block together.
+The block's own drop from these feed points is 0.23% on VDD and 0.48% on VSS in run
+16, on the workload at the typical corner, which leaves about 2.5% of each rail to the
+chip grid between its pads and the feed points. A coarser chip grid than this one
+raises the block's share, because every TopMetal1 strap then carries current further.
 
-Clocks, resets and test mode
-----------------------------
+TopMetal2 over the block
+------------------------
 
-``clk`` and ``pclk`` each enter one clock tree of the block. The timing models carry the
-insertion delay of each tree from the pin to the registers. Because every port budget of
-the block counts from the mean clock arrival at its registers, you can balance the chip's
-clock to the model's arrival and keep the budgets of the specification.
+The block draws no shape on TopMetal2 or TopVia2, so your straps are the only
+TopMetal2 lines over it. The kit's rule TM2.bR requires 5 um of space between
+TopMetal2 lines where one is wider than 5 um and they run side by side for more than
+50 um. It applies to power straps too. Keep it across the whole block area, since the
+checks of the block cannot see your straps.
 
-========== ============ ==============================================================
-clock      period       budget at the block's ports
-========== ============ ==============================================================
-``clk``    7.14 ns      ``smp_*`` in 45%, ``eb_*`` in and out 65% of the period
-``pclk``   25 ns        APB in and out 45% of the period
-shift      40 ns        both clocks at 25 MHz, every port 45% of the period
-========== ============ ==============================================================
+Scan and test mode
+------------------
 
-``rst_n`` and ``presetn`` are asynchronous to their clocks. Each goes only into its own
-synchronizer, so you can drive them from any domain. After any use of test mode, assert
-both resets before functional use. ``scan_en`` and ``test_mode`` must be held low in
-functional use. While ``test_mode`` is high the event-builder port carries scan data,
-so the event builder must ignore ``eb_valid`` and ``eb_record`` until both resets have
-been applied again.
+Full scan uses ``sg13g2_sdfrbpq_1`` in eight chains from ``scan_in[7:0]`` to
+``scan_out[7:0]``. Chains 0 to 6 hold the ``clk`` flops and chain 7 holds the ``pclk``
+flops. The SRAMs are not on chains. Shift at 25 MHz with ``scan_en`` and ``test_mode``
+high.
 
-The scan chains are stitched after placement. Chains 0 to 6 hold the ``clk`` flops and
-chain 7 holds the ``pclk`` flops. Shift each chain at 25 MHz with ``scan_en`` and
-``test_mode`` high.
+In functional use, ``scan_en`` and ``test_mode`` must be held low. ``test_mode``
+makes the resets controllable from their ports, and while it is high the event-builder
+port carries scan data. The event builder must therefore ignore ``eb_valid`` and
+``eb_record`` while ``test_mode`` is high, and you must assert both resets after any use
+of test mode.
 
-Hand-off views
---------------
+Views
+-----
 
-``make views`` builds every view from a clean checkout into ``build/flow/views``:
+``make views`` writes every view into ``build/flow/views``:
 
 =============================== ============================================================
 file                            content
 =============================== ============================================================
-``ftrg_top.gds``                layout with the SRAMs' and the standard cells' layouts merged
-``ftrg_top.lef``                abstract: pins, obstructions on every layer up to TopMetal1
+``ftrg_top.gds``                layout with the standard cells and the six SRAMs merged
+``ftrg_top.lef``                abstract: pins, supply pins, obstructions Metal1 to TopMetal1
 ``ftrg_top.v``                  routed netlist, fill cells left out
-``ftrg_top_slow.lib``           timing model, 1.08 V and 125 C
-``ftrg_top_fast.lib``           timing model, 1.32 V and -40 C (the SRAMs at -55 C)
+``ftrg_top_slow.lib``           timing model with late clock to output, 1.08 V and 125 C
+``ftrg_top_slow_early.lib``     the same model with early clock to output
+``ftrg_top_fast.lib``           timing model with late clock to output, 1.32 V and -40 C (the SRAMs at -55 C)
+``ftrg_top_fast_early.lib``     the same model with early clock to output
 ``ftrg_top_slow.spef``          parasitics for the slow corner
 ``ftrg_top_fast.spef``          parasitics for the fast corner
 ``ftrg_top_func.sdc``           functional constraints on the built trees
 ``ftrg_top_shift.sdc``          scan shift constraints on the built trees
 =============================== ============================================================
 
-Each timing model is written in a session that loads its own corner alone, from
-constraints without the port drivers, so that your own drivers are not counted twice.
-The parasitics come from the kit's nominal extraction rules, with the capacitance scaled
-by 1.12 for the slow corner and 0.88 for the fast one, the spread of the kit's other rule
-sets.
+The parasitics come from the kit's nominal extraction rules, with the capacitance
+scaled by 1.12 for the slow corner and 0.88 for the fast one. No typical view is
+delivered.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's two models are written by ``write_timing_model`` in one session that
+loads that corner alone, from the routed layout, its extracted parasitics and the
+functional constraints. Both hold the cell ``ftrg_top`` with these arcs:
+
+============================================ ===========================================================
+pins                                         arcs
+============================================ ===========================================================
+other data inputs                            ``setup_rising`` and ``hold_rising`` to ``clk`` or ``pclk``, scalars
+outputs                                      ``rising_edge`` from ``clk`` or ``pclk``, tables over the output load
+``clk``, ``pclk``                            ``min_clock_tree_path`` and ``max_clock_tree_path``, scalars
+``scan_en``, ``test_mode``, ``paddr[1:0]``   none (held low in functional use, or not read)
+============================================ ===========================================================
+
+The block's own 5% on-chip variation is in every arc. Each cell and net delay inside
+the block is scaled by 0.95 on early paths and 1.05 on late paths before the model is
+written, as sign-off does. The setup and hold values of the registers and SRAMs
+themselves are not scaled. Set the chip's derates to 1.0 on the block instance, for
+cell delays and cell checks, or the block is derated twice.
+
+The arcs leave out the delay of the driver at each input, since your own driver adds
+it. They are taken at the slew that the sign-off driver (``sg13g2_buf_4``) gives at
+each port, because the setup and hold arcs are scalars. The capacitance of an input
+pin is that of the whole port net inside the block, so your driver's delay is timed
+against its real load.
+
+The main view (library ``ftrg_top_CORNER``) gives the late clock to output delay. The
+early view (library ``ftrg_top_CORNER_early``) is an exact copy of it, except that its
+clock to output arcs carry the early delay of the launch path, clock tree included.
+Those are 0.90 to 0.96 of the late delay in run 16.
+
+The clock tree paths give the mean clock latency from the pin to the block's
+registers, scaled by 0.95 (min) and 1.05 (max). The SRAMs are left out of the mean.
+Every port budget counts from that mean, so you balance the chip's clock to it. The
+values of run 16:
+
+======== ======= ===================== =====================
+clock    corner  min_clock_tree_path   max_clock_tree_path
+======== ======= ===================== =====================
+``clk``  slow    2.181 ns              2.411 ns
+``pclk`` slow    0.452 ns              0.500 ns
+``clk``  fast    0.989 ns              1.094 ns
+``pclk`` fast    0.193 ns              0.213 ns
+======== ======= ===================== =====================
+
+Reading the models
+~~~~~~~~~~~~~~~~~~
+
+Read the main view for late paths and the early view for early paths, at each corner:
+
+.. code-block:: tcl
+
+   define_corners slow fast
+   read_liberty -corner slow -max ftrg_top_slow.lib
+   read_liberty -corner slow -min ftrg_top_slow_early.lib
+   read_liberty -corner fast -max ftrg_top_fast.lib
+   read_liberty -corner fast -min ftrg_top_fast_early.lib
+
+OpenSTA then takes setup arcs and late delays from the ``-max`` view, and hold arcs and
+early delays from the ``-min`` view. The hold arcs of the two views are equal, so an
+input hold check is the same with either, and an output hold check gets the early
+clock to output. If you read the main view alone, every output hold check is
+optimistic by the on-chip variation of the whole launch path (45 to 520 ps in run 16).
+
+Checking the views
+------------------
+
+``make check-views`` runs ``flow/check_views.py`` on ``build/flow/views``. It reads
+the views as the chip does and prints one PASS or FAIL line per item:
+
+============================== ==================================================================
+item                           what must hold
+============================== ==================================================================
+``lef outline``                SIZE equals the frozen die
+``lef pins``                   every netlist port is a pin with its direction, on its edge and layer
+``lef supply``                 VDD and VSS on TopMetal1 only
+``lef obstructions``           obstructions on Metal1 to Metal5 and TopMetal1
+``lef chip layers``            nothing on TopMetal2 or TopVia2
+``lib CORNER ports``           every port present, in the main and the early view
+``lib CORNER clocks``          ``clk`` and ``pclk`` are clocks with both clock tree paths
+``lib CORNER arcs``            setup and hold on every timed data input, clock to output on every output
+``lib CORNER early view``      the early view equals the main view apart from its library name and
+                               its clock to output arcs, and each of those is earlier
+``timing CORNER clock driver`` the clock tree paths leave out the sign-off driver of the clock port
+``timing CORNER paths``        every budgeted port is timed through the views
+``timing CORNER CLASS CLOCK``  every port of the class agrees with sign-off within 20 ps
+``gds chip layers``            no shape on TopMetal2 or TopVia2
+``gds macros``                 the six SRAMs are placed with their full layouts
+``gds under obstructions``     every drawn metal lies under its LEF obstruction
+============================== ==================================================================
+
+The lib items are printed for the main view (``lib slow``) and the early view
+(``lib slow early``) of each corner. The timing items need the sign-off report of the
+same layout in ``build/signoff/ftrg``. The check places the block in a small top, reads
+both views of the corner as shown above, and sets each port delay to its budget with
+``-reference_pin`` on the block's clock pin, added to the clock tree path. Sign-off
+itself counts from the register nearest the mean, so the check adds that register's
+offset from the mean (under 1 ps in run 16). Each port's slack in the top is then
+compared with its sign-off slack, in eight classes per corner: input setup, input
+hold, output setup and output hold, each for ``clk`` and ``pclk``. Inputs held by case
+analysis and ``paddr[1:0]`` have no arcs, and ``rst_n`` has no functional budget, so
+they are not compared.
+
+The worst differences in run 16 (model slack minus sign-off slack):
+
+============== ================ ================ ================ ================
+corner         input setup      input hold       output setup     output hold
+============== ================ ================ ================ ================
+slow           -7.6 ps          -5.9 ps          -14.4 ps         +13.2 ps
+fast           -7.8 ps          -10.4 ps         -12.8 ps         +11.3 ps
+============== ================ ================ ================ ================
+
+The models give the outputs 5 to 14 ps later than sign-off, on early and late paths
+alike, so output hold in the views is up to 13 ps optimistic. ``--selftest`` shows each
+item failing on a broken copy of the views, among them copies with a single setup,
+hold or clock to output arc moved by 100 ps.
+
+Estimates
+---------
+
+The SRAM timing comes from the kit's Liberty views of the six macros. The fast-corner
+SRAM views are characterized at -55 C against -40 C for the cells. Power is given at
+the typical corner only (87.3 mW on the workload in run 16) and is an estimate,
+because the SRAM power of that figure rests on the kit's typical view alone. LVS treats
+the SRAMs as black boxes.

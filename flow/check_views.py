@@ -12,9 +12,11 @@ import sys
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-VIEW_FILES = ["ftrg_top.gds", "ftrg_top.lef", "ftrg_top.v", "ftrg_top_slow.lib", "ftrg_top_fast.lib",
-              "ftrg_top_slow.spef", "ftrg_top_fast.spef", "ftrg_top_func.sdc", "ftrg_top_shift.sdc"]
+VIEW_FILES = ["ftrg_top.gds", "ftrg_top.lef", "ftrg_top.v", "ftrg_top_slow.lib", "ftrg_top_slow_early.lib",
+              "ftrg_top_fast.lib", "ftrg_top_fast_early.lib", "ftrg_top_slow.spef", "ftrg_top_fast.spef",
+              "ftrg_top_func.sdc", "ftrg_top_shift.sdc"]
 CORNERS = ["slow", "fast"]
+EDGE_TYPES = ("rising_edge", "falling_edge")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYERS = ["TopMetal2", "TopVia2"]
@@ -25,6 +27,8 @@ SRAM_PREFIX = "RM_IHPSG13_"
 # the views' SPEF itself, so a few picoseconds of spread are normal. A driver or a clock latency
 # counted twice moves every arc of a clock by 0.1 ns or more.
 TOLERANCE_NS = 0.020
+PORT_CLASSES = [("input", "max", "input setup"), ("input", "min", "input hold"),
+                ("output", "max", "output setup"), ("output", "min", "output hold")]
 
 
 class CheckError(Exception):
@@ -318,10 +322,10 @@ def read_view_sdc_clocks(path):
     return clocks
 
 
-def check_liberty(results, views, corner, ports, unread, held, port_clocks):
-    progress(f"reading the {corner} Liberty view")
-    pins = read_liberty(os.path.join(views, f"ftrg_top_{corner}.lib"))
-    name = f"lib {corner}"
+def check_liberty(results, views, corner, view, ports, unread, held, port_clocks):
+    progress(f"reading the {corner} {view} Liberty view")
+    pins = read_liberty(os.path.join(views, f"ftrg_top_{corner}{'_early' if view == 'early' else ''}.lib"))
+    name = f"lib {corner}{' early' if view == 'early' else ''}"
 
     missing = [port for port in ports if port not in pins]
     wrong = [port for port in ports if port in pins and pins[port]["direction"] != ports[port]]
@@ -330,8 +334,11 @@ def check_liberty(results, views, corner, ports, unread, held, port_clocks):
                  f"missing {' '.join(missing[:6])} wrong direction {' '.join(wrong[:6])}")
 
     clocks = [clock for clock in ("clk", "pclk") if pins.get(clock, {}).get("clock")]
-    results.item(len(clocks) == 2, f"{name} clocks", "clk and pclk are clocks" if len(clocks) == 2 else
-                 f"clocks found: {' '.join(clocks) or 'none'}")
+    untreed = [clock for clock in clocks
+               if {kind for kind, _ in pins[clock]["trees"]} != {"min_clock_tree_path", "max_clock_tree_path"}]
+    results.item(len(clocks) == 2 and not untreed, f"{name} clocks",
+                 "clk and pclk are clocks with early and late clock tree paths" if len(clocks) == 2 and not untreed
+                 else f"clocks found: {' '.join(clocks) or 'none'}, without both tree paths: {' '.join(untreed) or 'none'}")
 
     # Every data input a setup and a hold arc to its clock
     faults = []
@@ -366,6 +373,78 @@ def check_liberty(results, views, corner, ports, unread, held, port_clocks):
                  f"setup and hold on {inputs} inputs, clock to output on {outputs} outputs" if not faults else
                  f"{len(faults)} faults: " + "; ".join(faults[:6]))
     return pins
+
+
+# Early view against the main view
+
+# A view without its clock to output groups, and their delay tables by pin, kind and clock
+def split_edge_arcs(text):
+    arcs = {}
+    cuts = []
+    for pin in re.finditer(r'\bpin\("([^"]+)"\)\s*\{', text):
+        end = pin.end()
+        depth = 1
+        while depth:
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        body_start = pin.end()
+        for timing in re.finditer(r"\btiming\(\)\s*\{", text[body_start:end]):
+            start = body_start + timing.start()
+            stop = body_start + timing.end()
+            depth = 1
+            while depth:
+                depth += {"{": 1, "}": -1}.get(text[stop], 0)
+                stop += 1
+            body = text[start:stop]
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", body)
+            if not kind or kind.group(1) not in EDGE_TYPES:
+                continue
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?\s*;', body)
+            tables = {}
+            for table, values in re.findall(r'(cell_rise|cell_fall)\([^)]*\)\s*\{[^}]*?values\("([^"]*)"\)', body):
+                tables[table] = [float(value) for value in values.split(",")]
+            arcs[(pin.group(1), kind.group(1), related.group(1) if related else "")] = tables
+            cuts.append((start, stop))
+    kept = []
+    last = 0
+    for start, stop in cuts:
+        kept.append(text[last:start])
+        last = stop
+    kept.append(text[last:])
+    rest = re.sub(r"^library\s*\(\s*\"?[\w.]+\"?\s*\)", "library ()", "".join(kept), count=1, flags=re.M)
+    return rest, arcs
+
+
+def check_early(results, views, corner):
+    progress(f"comparing the {corner} early view with the main view")
+    name = f"lib {corner} early view"
+    main_rest, main_arcs = split_edge_arcs(read_text(os.path.join(views, f"ftrg_top_{corner}.lib")))
+    early_text = read_text(os.path.join(views, f"ftrg_top_{corner}_early.lib"))
+    library = re.search(r"^library\s*\(\s*\"?([\w.]+)\"?\s*\)", early_text, re.M)
+    early_rest, early_arcs = split_edge_arcs(early_text)
+
+    faults = []
+    if not library or library.group(1) != f"ftrg_top_{corner}_early":
+        faults.append(f"library is named {library.group(1) if library else 'nothing'}, not ftrg_top_{corner}_early")
+    if main_rest != early_rest:
+        faults.append("differs from the main view outside the clock to output arcs")
+    if set(main_arcs) != set(early_arcs):
+        faults.append(f"{len(set(main_arcs) ^ set(early_arcs))} clock to output arcs are not in both views")
+    ratios = []
+    for key in sorted(set(main_arcs) & set(early_arcs)):
+        for table in ("cell_rise", "cell_fall"):
+            late = main_arcs[key].get(table, [])
+            early = early_arcs[key].get(table, [])
+            if not late or len(late) != len(early):
+                faults.append(f"{key[0]} {key[1]} {table} tables differ in size")
+                continue
+            if any(value_early >= value_late for value_early, value_late in zip(early, late)):
+                faults.append(f"{key[0]} {key[1]} {table} is not earlier than the main view's")
+            ratios += [value_early / value_late for value_early, value_late in zip(early, late) if value_late > 0]
+    detail = (f"equals the main view apart from {len(main_arcs)} clock to output arcs, each at "
+              f"{min(ratios):.3f} to {max(ratios):.3f} of the late delay" if ratios else "no clock to output arcs")
+    results.item(not faults and bool(ratios), name, detail if not faults else
+                 f"{len(faults)} faults: " + "; ".join(faults[:4]))
 
 
 # Port timing against sign-off
@@ -553,7 +632,9 @@ def check_timing(results, views, signoff, work, corner, limits, derates, held, p
     compared = write_top_sdc(sdc, limits, derates, held, periods, offsets, insertions, lib_pins, ports)
 
     cell_lib = cell_library(corner)
-    environment = dict(os.environ, CHECK_VIEWS_LIBS=f"{cell_lib} {os.path.join(views, f'ftrg_top_{corner}.lib')}",
+    environment = dict(os.environ, CHECK_VIEWS_CELLS=cell_lib,
+                       CHECK_VIEWS_LATE=os.path.join(views, f"ftrg_top_{corner}.lib"),
+                       CHECK_VIEWS_EARLY=os.path.join(views, f"ftrg_top_{corner}_early.lib"),
                        CHECK_VIEWS_TOP=top, CHECK_VIEWS_SDC=sdc, CHECK_VIEWS_SLACKS=slacks)
     log = os.path.join(folder, "sta.log")
     with open(log, "w") as handle:
@@ -575,14 +656,14 @@ def check_timing(results, views, signoff, work, corner, limits, derates, held, p
                 continue
             timed[(side, port)] = float(slack)
 
-    # Compare port by port
+    # Compare port by port, in classes of direction, side and clock
     unbudgeted = sorted(port for port, clock in compared.items() if clock is None)
     if unbudgeted:
         print(f"   no port budget in func mode, not compared: {' '.join(unbudgeted)}", flush=True)
     worst = {}
-    faults = []
+    classes = {}
     lost = []
-    only_model = []
+    only_model = 0
     for side in ("max", "min"):
         for port, clock in sorted(compared.items()):
             if clock is None:
@@ -592,28 +673,36 @@ def check_timing(results, views, signoff, work, corner, limits, derates, held, p
                 lost.append(f"{side} {port}")
                 continue
             if key not in reference:
-                only_model.append(key)
+                only_model += 1
                 continue
             difference = timed[key] - reference[key]
             group = (side, port.split("[")[0])
             if group not in worst or abs(difference) > abs(worst[group][0]):
                 worst[group] = (difference, port, timed[key], reference[key])
+            entry = classes.setdefault((ports[port], side, clock), {"count": 0, "over": 0, "worst": None})
+            entry["count"] += 1
             if abs(difference) > TOLERANCE_NS:
-                faults.append(key)
+                entry["over"] += 1
+            if entry["worst"] is None or abs(difference) > abs(entry["worst"][0]):
+                entry["worst"] = (difference, port)
     for (side, base), (difference, port, model, signed) in sorted(worst.items()):
         print(f"   {'setup' if side == 'max' else 'hold':<5} {base:<11} worst {port:<16} model {model:8.3f} "
               f"sign-off {signed:8.3f} difference {difference * 1000:+7.1f} ps", flush=True)
     if only_model:
-        print(f"   {len(only_model)} port paths are not in the sign-off report, which keeps the worst path of "
+        print(f"   {only_model} port paths are not in the sign-off report, which keeps the worst path of "
               f"each endpoint only, so they are not compared", flush=True)
-    checked = sum(1 for side in ("max", "min") for port, clock in compared.items()
-                  if clock and (side, port) in timed and (side, port) in reference)
     results.item(not lost, f"{name} paths", f"every budgeted port is timed" if not lost else
                  f"{len(lost)} port paths not timed: " + " ".join(lost[:6]))
-    results.item(checked > 0 and not faults, f"{name} agreement",
-                 f"{checked} port slacks within {TOLERANCE_NS * 1000:.0f} ps of sign-off" if checked and not faults
-                 else f"{len(faults)} of {checked} port slacks differ from sign-off by more than "
-                      f"{TOLERANCE_NS * 1000:.0f} ps")
+    for direction, side, label in PORT_CLASSES:
+        for clock in ("clk", "pclk"):
+            entry = classes.get((direction, side, clock))
+            if entry is None:
+                results.fail(f"{name} {label} {clock}", "no port of this class compared")
+                continue
+            difference, port = entry["worst"]
+            results.item(not entry["over"], f"{name} {label} {clock}",
+                         f"{entry['count'] - entry['over']} of {entry['count']} ports within "
+                         f"{TOLERANCE_NS * 1000:.0f} ps, worst {port} {difference * 1000:+.1f} ps")
 
 
 def cell_library(corner):
@@ -769,7 +858,9 @@ def check(views, signoff, work):
 
     for corner in CORNERS:
         try:
-            lib_pins = check_liberty(results, views, corner, ports, unread, held, port_clocks)
+            lib_pins = check_liberty(results, views, corner, "main", ports, unread, held, port_clocks)
+            check_liberty(results, views, corner, "early", ports, unread, held, port_clocks)
+            check_early(results, views, corner)
         except CheckError as error:
             results.fail(f"lib {corner}", str(error))
             continue
@@ -845,7 +936,31 @@ def selftest(views, signoff, work):
         return re.sub(r'(cell_(?:rise|fall)\(template_\d+\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
                       shift, text)
     rewrite(folder, "ftrg_top_fast.lib", delay_outputs)
-    cases.append(("lib_late_outputs", folder, "timing fast agreement"))
+    cases.append(("lib_late_outputs", folder, "timing fast output setup clk"))
+
+    # Shift one arc of one view by 100 ps
+    def shift_arc(pin, kind, delta):
+        def change(text):
+            start = text.index(f'pin("{pin}")')
+            arc = re.compile(r"timing\(\) \{[^{}]*timing_type : " + kind + r";.*?\n      \}", re.S)
+            match = arc.search(text, start)
+            shifted = re.sub(r'values\("([^"]*)"\)', lambda values: 'values("' + ",".join(
+                f"{float(value) + delta:.5f}" for value in values.group(1).split(",")) + '")', match.group(0))
+            return text[:match.start()] + shifted + text[match.end():]
+        return change
+
+    for name, view, pin, kind, delta, expected in [
+            ("arc_input_setup", "ftrg_top_slow.lib", "smp_strobe", "setup_rising", 0.1, "timing slow input setup clk"),
+            ("arc_input_hold", "ftrg_top_slow_early.lib", "pwrite", "hold_rising", 0.1,
+             "timing slow input hold pclk"),
+            ("arc_main_hold", "ftrg_top_slow.lib", "pwrite", "hold_rising", 0.1, "lib slow early view"),
+            ("arc_output_setup", "ftrg_top_slow.lib", "prdata[3]", "rising_edge", 0.1,
+             "timing slow output setup pclk"),
+            ("arc_output_hold", "ftrg_top_fast_early.lib", "eb_valid", "rising_edge", -0.1,
+             "timing fast output hold clk")]:
+        folder = copy_views(name)
+        rewrite(folder, view, shift_arc(pin, kind, delta))
+        cases.append((name, folder, expected))
 
     # Add one TopMetal2 box
     folder = copy_views("gds_topmetal2")

@@ -1,9 +1,11 @@
-# Port timing through one Liberty view
+# Port timing through one corner's Liberty views
 
-# Load one corner
-foreach lib $::env(CHECK_VIEWS_LIBS) {
-  read_liberty $lib
-}
+# Load one corner, the block as its late and early views
+# OpenSTA takes late delays and setup arcs from the -max view, early delays and hold arcs from the -min
+# view. The hold arcs of the two views are equal, and an output hold check gets the early clock to output.
+read_liberty $::env(CHECK_VIEWS_CELLS)
+read_liberty -max $::env(CHECK_VIEWS_LATE)
+read_liberty -min $::env(CHECK_VIEWS_EARLY)
 read_verilog $::env(CHECK_VIEWS_TOP)
 link_design views_top
 read_sdc $::env(CHECK_VIEWS_SDC)
