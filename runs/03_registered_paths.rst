@@ -32,7 +32,7 @@ logic cells at synthesis  30,199     34,694
 placed cell area          n/a        745,383 um2
 ========================= ========== ==========
 
-The placed design meets the issue's bar (slow-corner WNS of -0.36 ns or better, with
+The placed design meets the placement bar (slow-corner WNS of -0.36 ns or better, with
 scan flops, clock gates, 5% OCV and 3% setup uncertainty) with clocks still ideal.
 The floorplan check passes every item but one: utilization is 55.2% against 54.0%
 before routing, because the core is still sized for the plan's 690,000 um2 of cells

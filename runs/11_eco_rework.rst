@@ -13,7 +13,7 @@ Causes found in run 10
 
 - **Port budgets.** The SDC counts each port's budget from the register clock pin
   nearest the mean clock arrival (``at_mean_arrival`` of the sign-off command's SDC
-  helper) and picks that pin when it is read. The ECO read the SDC before the
+  procedures) and picks that pin when it is read. The ECO read the SDC before the
   parasitics, so it picked ``u_filter.wide_4[5]/CLK``, whose early arrival at the fast
   corner on the sign-off parasitics is 1.118 ns against the 1.061 ns of the pin that
   sign-off picks (``u_input.data_captured[14]/CLK``). On run 10's layout and sign-off
