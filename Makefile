@@ -28,7 +28,7 @@ SESSION = flow/settings.tcl flow/common.tcl
 .PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
   scan_stitch cts cts_shift global_route detail_route eco eco_extract fix fix_extract fix_report finish route gds views signoff signoff-checks \
   check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
-  check-scan-shift-selftest ci-place count clean-flow
+  check-scan-shift-selftest ci-place count clean-flow report-sram-reads compare-builds
 
 flow-inputs:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
@@ -197,6 +197,17 @@ check-floorplan-placed:
 
 check-floorplan-routed:
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/final.odb
+
+# Slack, distance and repeaters of each SRAM's read paths on the final routes
+report-sram-reads:
+	@FTRG_OUT=$(FLOW_DIR) FTRG_REPORT_DB=$(FLOW_DIR)/final.odb FTRG_REPORT_SPEF=$(FLOW_DIR)/reports/final_slow.spef \
+	  $(OPENROAD) flow/report_sram_reads.tcl > $(FLOW_DIR)/logs/report_sram_reads.log 2>&1 || \
+	  { tail -n 5 $(FLOW_DIR)/logs/report_sram_reads.log; exit 1; }
+	@sed -n '/^macro /,$$p' $(FLOW_DIR)/logs/report_sram_reads.log
+
+# Two builds stage by stage
+compare-builds:
+	$(PYTHON) flow/compare_builds.py $(FLOW_DIR) $(OTHER_FLOW_DIR)
 
 # Shift a pattern through every scan chain of the routed netlist
 check-scan-shift:
