@@ -328,7 +328,27 @@ foreach region [$block getRegions] {
     [format "%d of %d members inside" $inside $total]
 }
 
-# Read capture registers beside each SRAM's pin edge
+# Read capture registers beside each SRAM's pin edge, across from their pins
+proc read_pin_x {register} {
+  set iterm [$register findITerm D]
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      error "no driver on the read net of [$register getName]"
+    }
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set pin [$driver getBBox]
+      return [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
 # Legalization may push a register one row beyond its strip.
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set capture_reach [expr {$macro_halo + $capture_depth + $row_height}]
@@ -346,18 +366,20 @@ foreach macro $macros {
   set registers [capture_registers $macro]
   set outside 0
   set farthest 0.0
+  set widest 0.0
   foreach inst $registers {
     set cell [$inst getBBox]
     set gap [microns [expr {$south ? [$box yMin] - [$cell yMax] : [$cell yMin] - [$box yMax]}]]
-    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set offset [microns [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - [read_pin_x $inst])}]]
     set farthest [expr {max($farthest, $gap)}]
-    if {$gap < 0 || $gap > $capture_reach || $x < [$box xMin] || $x > [$box xMax]} {
+    set widest [expr {max($widest, $offset)}]
+    if {$gap < 0 || $gap > $capture_reach || $offset > $capture_reach} {
       incr outside
     }
   }
   result [expr {[llength $registers] && !$outside}] capture_[plain_name $macro] [format \
-    "%d of %d read capture registers beyond %.2f um of the %s pin edge, farthest at %.2f um" $outside \
-    [llength $registers] $capture_reach [expr {$south ? "south" : "north"}] $farthest]
+    "%d of %d read capture registers beyond %.2f um of the %s pin edge or of their pin, at most %.2f um out and %.2f um along" \
+    $outside [llength $registers] $capture_reach [expr {$south ? "south" : "north"}] $farthest $widest]
 }
 
 # Scan chains
