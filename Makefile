@@ -28,7 +28,7 @@ SESSION = flow/settings.tcl flow/common.tcl
 .PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
   scan_stitch cts cts_shift global_route detail_route eco eco_extract fix fix_extract fix_report finish route gds views signoff signoff-checks \
   check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
-  check-scan-shift-selftest ci-place count clean-flow report-sram-reads compare-builds
+  check-scan-shift-selftest ci-place count clean-flow report-sram-reads compare-builds report-port-margins
 
 flow-inputs:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
@@ -204,6 +204,10 @@ report-sram-reads:
 	  $(OPENROAD) flow/report_sram_reads.tcl > $(FLOW_DIR)/logs/report_sram_reads.log 2>&1 || \
 	  { tail -n 5 $(FLOW_DIR)/logs/report_sram_reads.log; exit 1; }
 	@sed -n '/^macro /,$$p' $(FLOW_DIR)/logs/report_sram_reads.log
+
+# Worst port slack of each interface, mode and corner, from the last sign-off run
+report-port-margins:
+	$(PYTHON) flow/report_port_margins.py build/signoff/ftrg
 
 # Two builds stage by stage
 compare-builds:
