@@ -478,7 +478,10 @@ operands in C1) global routing overflowed by about 10,800 on Metal4 over the mac
 rows.
 
 Each lane sits in the channel beside its bank's pin edge, with its ``DOUT`` capture
-registers along that edge. Vertical traffic (ring write data, bank read addresses, the
+registers along that edge. Every SRAM's capture registers stand in the four rows beyond
+the halo on its pin side, each across from its ``DOUT`` pin, so that a read crosses no
+repeater. The floorplan check fails a register that lies more than 38.9 um (halo, four
+rows and one row for legalization) out from the pin edge, or along it from its pin. Vertical traffic (ring write data, bank read addresses, the
 S2 operand, ready_q copies and lane results) runs in the west and east columns,
 because the SRAMs block Metal1 to Metal4. Sample pins are on Metal3 in stream order,
 south to north, spread over the middle of the west edge. Event-builder pins are on
