@@ -298,6 +298,14 @@ report_timing_summary "before the ECO repair"
 check_placement
 buffer_macro_outputs $port_buffer_cell $macro_output_reach
 remove_fillers
+
+# Estimate again once the fill cells are gone
+# With no SRAM output to buffer, the removal left the estimate stale and repair stopped (EST-0104,
+# run 18, where every capture register stands at its pin).
+estimate_parasitics -global_routing
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/reports/eco_$corner.spef
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
