@@ -250,6 +250,12 @@ report_timing_summary "routed, before the ECO"
 recover_hold_buffers $hold_recovery_margin
 report_timing_summary "after hold buffer recovery"
 
+# Remove the fill cells before the estimate
+# Removed after it, they left the estimate inconsistent, and repair stopped (EST-0104) unless a
+# buffer at an SRAM output had renewed it first: run 18, with every capture register at its pin,
+# buffered none.
+remove_fillers
+
 # Mark the changed nets for the incremental router
 # Reconnecting a pin marks a net; its route is then renewed before it is estimated. The router takes
 # the routing layers and adjustments of the global-route stage: without them, the ECO of run 10 routed
@@ -294,18 +300,9 @@ report_timing_summary "before the ECO repair"
 # Buffer far-reaching SRAM outputs
 # New nets before the estimate leave the router with no routes (EST-0005), and a buffer inserted with
 # the placer's grid not yet built divides by zero (signal 8 in dpl::Opendp::pointOffMacro): the
-# placement check builds it first. The fill cells go afterwards.
+# placement check builds it first.
 check_placement
 buffer_macro_outputs $port_buffer_cell $macro_output_reach
-remove_fillers
-
-# Estimate again once the fill cells are gone
-# With no SRAM output to buffer, the removal left the estimate stale and repair stopped (EST-0104,
-# run 18, where every capture register stands at its pin).
-estimate_parasitics -global_routing
-foreach corner $corners {
-  read_spef -corner $corner $flow_dir/reports/eco_$corner.spef
-}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
