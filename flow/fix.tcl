@@ -76,6 +76,46 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
   }
 }
 puts "[dict size $weak] buffers to upsize on failing paths: $weak"
+
+# Choose a delay cell in front of each pin that misses hold
+# The ECO repairs hold on estimates and then routes everything again: run 18's routed layout missed
+# hold at the fast corner by up to 0.123 ns on 30 data and address pins of u_bank[0]'s SRAM, whose
+# clock arrives after the ring's registers. Each failing load pin gets the smallest cell whose fast
+# delay at the lightest load covers the miss and the margin, provided that its slow delay at a
+# moderate load (23 fF) leaves the pin 0.1 ns of setup slack.
+set fix_hold_margin 0.03
+set delay_cells {sg13g2_buf_1 0.036 0.22 sg13g2_dlygate4sd1_1 0.079 0.33 sg13g2_dlygate4sd2_1 0.116 0.41
+  sg13g2_dlygate4sd3_1 0.240 0.71}
+set delayed {}
+set refused {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0.0] {
+  set pin [$path_end pin]
+  if {[get_property $pin is_port]} {
+    lappend refused [get_full_name $pin]
+    continue
+  }
+  set need [expr {$fix_hold_margin - [get_property $pin slack_min]}]
+  set setup [get_property $pin slack_max]
+  set chosen ""
+  foreach {cell fast slow} $delay_cells {
+    if {$fast >= $need} {
+      if {$setup >= $slow + 0.1} {
+        set chosen $cell
+      }
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    lappend refused [get_full_name $pin]
+  } else {
+    lappend delayed $pin $chosen
+  }
+}
+puts "[expr {[llength $delayed] / 2}] hold misses to delay: [lmap {pin cell} $delayed {list [get_full_name $pin] $cell}]"
+puts "[llength $refused] hold misses left: $refused"
+
+# Resize and insert within incremental global routing
 remove_fillers
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -84,6 +124,22 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 dict for {name cell} $weak {
   replace_cell [get_cells $name] $cell
+}
+set count 0
+foreach {pin cell} $delayed {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set owner [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set reach [ord::microns_to_dbu [expr {$macro_halo + 4.0}]]
+    set y [expr {$y < ([$owner yMin] + [$owner yMax]) / 2 ? [$owner yMin] - $reach : [$owner yMax] + $reach}]
+  }
+  insert_buffer -buffer_cell $cell -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name hold_fix_$count -net_name hold_fix_net_$count
+  incr count
 }
 
 # Legalize the new and resized cells alone, and reroute the nets that changed
