@@ -88,9 +88,10 @@ set delay_cells {sg13g2_buf_1 0.036 0.22 sg13g2_dlygate4sd1_1 0.079 0.33 sg13g2_
   sg13g2_dlygate4sd3_1 0.240 0.71}
 set delayed {}
 set refused {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                    -slack_max 0.0] {
-  set pin [$path_end pin]
+# Take the pins first: a slack query renews the search and frees the path ends (signal 6).
+set hold_pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0.0] {$path_end pin}]
+foreach pin $hold_pins {
   if {[get_property $pin is_port]} {
     lappend refused [get_full_name $pin]
     continue
