@@ -80,9 +80,10 @@ puts "[dict size $weak] buffers to upsize on failing paths: $weak"
 # Choose a delay cell in front of each pin that misses hold
 # The ECO repairs hold on estimates and then routes everything again: run 18's routed layout missed
 # hold at the fast corner by up to 0.123 ns on 30 data and address pins of u_bank[0]'s SRAM, whose
-# clock arrives after the ring's registers. Each failing load pin gets the smallest cell whose fast
-# delay at the lightest load covers the miss and the margin, provided that its slow delay at a
-# moderate load (23 fF) leaves the pin 0.1 ns of setup slack.
+# clock arrives after the ring's registers. Each load pin below the margin gets the smallest cell whose
+# fast delay at the lightest load brings it to the margin, provided that its slow delay at a moderate
+# load (23 fF) leaves the pin 0.1 ns of setup slack. Pins that passed by less than 1 ps before the
+# reroute missed by 5 ps after it when only failing pins were delayed.
 set fix_hold_margin 0.03
 set delay_cells {sg13g2_buf_1 0.036 0.22 sg13g2_dlygate4sd1_1 0.079 0.33 sg13g2_dlygate4sd2_1 0.116 0.41
   sg13g2_dlygate4sd3_1 0.240 0.71}
@@ -90,7 +91,7 @@ set delayed {}
 set refused {}
 # Take the pins first: a slack query renews the search and frees the path ends (signal 6).
 set hold_pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-  -endpoint_path_count 1 -slack_max 0.0] {$path_end pin}]
+  -endpoint_path_count 1 -slack_max $fix_hold_margin] {$path_end pin}]
 foreach pin $hold_pins {
   if {[get_property $pin is_port]} {
     lappend refused [get_full_name $pin]
@@ -113,8 +114,8 @@ foreach pin $hold_pins {
     lappend delayed $pin $chosen
   }
 }
-puts "[expr {[llength $delayed] / 2}] hold misses to delay: [lmap {pin cell} $delayed {list [get_full_name $pin] $cell}]"
-puts "[llength $refused] hold misses left: $refused"
+puts "[expr {[llength $delayed] / 2}] hold pins to delay: [lmap {pin cell} $delayed {list [get_full_name $pin] $cell}]"
+puts "[llength $refused] hold pins left: $refused"
 
 # Resize and insert within incremental global routing
 remove_fillers
