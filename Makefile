@@ -26,7 +26,7 @@ RUN_STAGE = FTRG_OUT=$(FLOW_DIR) FTRG_TOP="$(TOP)" FTRG_RTL="$(RTL_FILES)" FTRG_
 SESSION = flow/settings.tcl flow/common.tcl
 
 .PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
-  scan_stitch cts cts_shift global_route detail_route eco eco_extract fix fix_extract fix_report finish route gds views signoff signoff-checks \
+  scan_stitch cts cts_shift global_route detail_route eco eco_extract fix fix_extract refix refix_extract fix_report finish route gds views signoff signoff-checks \
   check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
   check-scan-shift-selftest ci-place count clean-flow report-sram-reads compare-builds report-port-margins
 
@@ -99,23 +99,36 @@ eco_extract: eco
 
 fix: eco_extract
 	@$(RUN_STAGE) fix $(FLOW_DIR)/13_fix.odb $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/12_eco_slow.spef \
-	  $(FLOW_DIR)/12_eco_fast.spef flow/fix.tcl $(SESSION) flow/ftrg_func.sdc -- $(OPENROAD) flow/fix.tcl
+	  $(FLOW_DIR)/12_eco_fast.spef flow/fix.tcl $(SESSION) flow/ftrg_func.sdc \
+	  -- env FTRG_FIX_FROM=12_eco FTRG_FIX_TO=13_fix $(OPENROAD) flow/fix.tcl
 
-# Timing of the fixed routes at each corner and mode, one session each, before the final stages
+# A second pass on the first pass's extracted routes
+# A delay cell in front of one load of a net speeds up the other loads: after the first pass of run 18,
+# u_bank[0]'s A_MEN missed hold by 3 ps once A_REN, on the same net, had its delay cell.
 fix_extract: fix
 	@$(RUN_STAGE) fix_extract $(FLOW_DIR)/13_fix_fast.spef $(FLOW_DIR)/13_fix.odb flow/extract.tcl $(SESSION) \
 	  -- env FTRG_STAGE=13_fix $(OPENROAD) flow/extract.tcl
 
-fix_report: fix_extract
+refix: fix_extract
+	@$(RUN_STAGE) refix $(FLOW_DIR)/14_refix.odb $(FLOW_DIR)/13_fix.odb $(FLOW_DIR)/13_fix_slow.spef \
+	  $(FLOW_DIR)/13_fix_fast.spef flow/fix.tcl $(SESSION) flow/ftrg_func.sdc \
+	  -- env FTRG_FIX_FROM=13_fix FTRG_FIX_TO=14_refix $(OPENROAD) flow/fix.tcl
+
+# Timing of the fixed routes at each corner and mode, one session each, before the final stages
+refix_extract: refix
+	@$(RUN_STAGE) refix_extract $(FLOW_DIR)/14_refix_fast.spef $(FLOW_DIR)/14_refix.odb flow/extract.tcl \
+	  $(SESSION) -- env FTRG_STAGE=14_refix $(OPENROAD) flow/extract.tcl
+
+fix_report: refix_extract
 	@for corner in slow fast; do for mode in func shift; do \
-	  $(RUN_STAGE) fix_report_$${corner}_$$mode $(FLOW_DIR)/reports/13_fix_timing_$${corner}_$$mode.txt \
-	    $(FLOW_DIR)/13_fix.odb $(FLOW_DIR)/13_fix_$$corner.spef flow/fix_report.tcl $(SESSION) flow/ftrg_$$mode.sdc \
-	    -- env FTRG_STAGE=13_fix FTRG_CORNER=$$corner FTRG_MODE=$$mode $(OPENROAD) flow/fix_report.tcl || exit 1; \
+	  $(RUN_STAGE) fix_report_$${corner}_$$mode $(FLOW_DIR)/reports/14_refix_timing_$${corner}_$$mode.txt \
+	    $(FLOW_DIR)/14_refix.odb $(FLOW_DIR)/14_refix_$$corner.spef flow/fix_report.tcl $(SESSION) flow/ftrg_$$mode.sdc \
+	    -- env FTRG_STAGE=14_refix FTRG_CORNER=$$corner FTRG_MODE=$$mode $(OPENROAD) flow/fix_report.tcl || exit 1; \
 	done; done
-	@cat $(FLOW_DIR)/reports/13_fix_timing_*.txt
+	@cat $(FLOW_DIR)/reports/14_refix_timing_*.txt
 
 finish: fix_report
-	@$(RUN_STAGE) finish $(FLOW_DIR)/final.odb $(FLOW_DIR)/13_fix.odb flow/finish.tcl $(SESSION) \
+	@$(RUN_STAGE) finish $(FLOW_DIR)/final.odb $(FLOW_DIR)/14_refix.odb flow/finish.tcl $(SESSION) \
 	  flow/ftrg_func.sdc -- $(OPENROAD) flow/finish.tcl
 
 route: finish check-floorplan-routed

@@ -2,7 +2,7 @@
 source flow/common.tcl
 
 open_kit
-read_stage 13_fix
+read_stage 14_refix
 
 # Check the routed layout
 connect_supplies

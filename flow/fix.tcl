@@ -8,14 +8,18 @@ source flow/common.tcl
 # Buffers that the fix upsizes on failing paths, and what each becomes
 set fix_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Stage read and stage written: the first pass follows the ECO, the second the first pass
+set source_stage $::env(FTRG_FIX_FROM)
+set target_stage $::env(FTRG_FIX_TO)
+
 open_kit
-read_stage 12_eco
+read_stage $source_stage
 set_dont_use $placed_dont_use
 file mkdir $flow_dir/reports
 
 # Extracted parasitics from the extraction session, then the constraints
 foreach corner $corners {
-  read_spef -corner $corner $flow_dir/12_eco_$corner.spef
+  read_spef -corner $corner $flow_dir/${source_stage}_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints flow/ftrg_func.sdc
@@ -162,16 +166,16 @@ foreach inst $locked {
 check_placement -verbose
 unroute_changed_nets $before
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $flow_dir/reports/route_drc_fix.rpt -droute_end_iter $route_end_iteration \
+detailed_route -output_drc $flow_dir/reports/route_drc_$target_stage.rpt -droute_end_iter $route_end_iteration \
   -verbose 1
 
 # Antenna diodes on the detailed routes, then the route again, as often as the repair inserts any
 for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $flow_dir/reports/antenna_fix_$round.rpt]} {
+  if {![check_antennas -report_file $flow_dir/reports/antenna_${target_stage}_$round.rpt]} {
     break
   }
   repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_route -output_drc $flow_dir/reports/route_drc_fix_$round.rpt \
+  detailed_route -output_drc $flow_dir/reports/route_drc_${target_stage}_$round.rpt \
     -droute_end_iter $route_end_iteration -verbose 1
 }
 
@@ -180,5 +184,5 @@ filler_placement $fill_cells
 connect_supplies
 check_supplies
 check_placement -verbose
-check_antennas -report_file $flow_dir/reports/antenna_fix.rpt
-write_stage 13_fix
+check_antennas -report_file $flow_dir/reports/antenna_$target_stage.rpt
+write_stage $target_stage
