@@ -7,8 +7,8 @@ macros of the kit. Its core runs at 140 MHz on ``clk`` and its APB3 slave at 40 
 ``pclk``. You place it as a hard macro, feed it from the chip grid on TopMetal2 and
 time it with its Liberty views.
 
-Figures that come from a layout run name that run. The figures below are from run 16
-and will be replaced by those of the release build.
+Figures that come from a layout run name that run. Pin positions are those of the
+frozen floorplan, the same in every run.
 
 Outline and layers
 ------------------
@@ -34,11 +34,11 @@ Ports
 
 Every signal pin is on the die edge. Each data input drives one buffer inside the
 block and each data output comes from one, so the pin loads in the views stay close
-to a single cell. The positions below are those of run 16. The LEF gives the exact
+to a single cell. The positions below are those of the frozen floorplan. The LEF gives the exact
 shapes.
 
 =================================================== ====== ================ ==============================
-ports                                               edge   layer            position (run 16)
+ports                                               edge   layer            position        
 =================================================== ====== ================ ==============================
 ``smp_data[511:0]``, ``smp_strobe``                 west   Metal3           y 383 to 1,673 um, stream 0 at the south, strobe in the middle
 ``eb_record[127:0]``, ``eb_valid``, ``eb_ready``    east   Metal3           y 474 to 745 um, between banks 1 and 2
@@ -131,8 +131,8 @@ VSS    200 um, then every 200 um up to 2,000 um    170 (10 straps x 17)
 ====== =========================================== ==========================
 
 The specification allows 3% static drop per rail for the chip and block together.
-The block's own drop from these feed points is 0.23% on VDD and 0.48% on VSS in run
-16, on the workload at the typical corner, which leaves about 2.5% of each rail to the
+The block's own drop from these feed points is 0.20% on VDD and 0.22% on VSS in run
+18, on the workload at the typical corner, which leaves about 2.5% of each rail to the
 chip grid between its pads and the feed points. A coarser chip grid than this one
 raises the block's share, because every TopMetal1 strap then carries current further.
 
@@ -215,20 +215,20 @@ against its real load.
 The main view (library ``ftrg_top_CORNER``) gives the late clock to output delay. The
 early view (library ``ftrg_top_CORNER_early``) is an exact copy of it, except that its
 clock to output arcs carry the early delay of the launch path, clock tree included.
-Those are 0.90 to 0.96 of the late delay in run 16.
+Those were 0.90 to 0.96 of the late delay when the views were first checked.
 
 The clock tree paths give the mean clock latency from the pin to the block's
 registers, scaled by 0.95 (min) and 1.05 (max). The SRAMs are left out of the mean.
 Every port budget counts from that mean, so you balance the chip's clock to it. The
-values of run 16:
+values of run 18:
 
 ======== ======= ===================== =====================
 clock    corner  min_clock_tree_path   max_clock_tree_path
 ======== ======= ===================== =====================
-``clk``  slow    2.181 ns              2.411 ns
-``pclk`` slow    0.452 ns              0.500 ns
-``clk``  fast    0.989 ns              1.094 ns
-``pclk`` fast    0.193 ns              0.213 ns
+``clk``  slow    2.666 ns              2.947 ns
+``pclk`` slow    0.400 ns              0.442 ns
+``clk``  fast    1.248 ns              1.380 ns
+``pclk`` fast    0.171 ns              0.189 ns
 ======== ======= ===================== =====================
 
 Reading the models
@@ -248,7 +248,7 @@ OpenSTA then takes setup arcs and late delays from the ``-max`` view, and hold a
 early delays from the ``-min`` view. The hold arcs of the two views are equal, so an
 input hold check is the same with either, and an output hold check gets the early
 clock to output. If you read the main view alone, every output hold check is
-optimistic by the on-chip variation of the whole launch path (45 to 520 ps in run 16).
+optimistic by the on-chip variation of the whole launch path (45 to 520 ps on the layout of run 16).
 
 Checking the views
 ------------------
@@ -283,19 +283,20 @@ same layout in ``build/signoff/ftrg``. The check places the block in a small top
 both views of the corner as shown above, and sets each port delay to its budget with
 ``-reference_pin`` on the block's clock pin, added to the clock tree path. Sign-off
 itself counts from the register nearest the mean, so the check adds that register's
-offset from the mean (under 1 ps in run 16). Each port's slack in the top is then
+offset from the mean (under 1 ps). Each port's slack in the top is then
 compared with its sign-off slack, in eight classes per corner: input setup, input
 hold, output setup and output hold, each for ``clk`` and ``pclk``. Inputs held by case
 analysis and ``paddr[1:0]`` have no arcs, and ``rst_n`` has no functional budget, so
 they are not compared.
 
-The worst differences in run 16 (model slack minus sign-off slack):
+The worst differences in run 18 (model slack minus sign-off slack, ``make check-views``
+after ``make signoff-checks``):
 
 ============== ================ ================ ================ ================
 corner         input setup      input hold       output setup     output hold
 ============== ================ ================ ================ ================
-slow           -7.6 ps          -5.9 ps          -14.4 ps         +13.2 ps
-fast           -7.8 ps          -10.4 ps         -12.8 ps         +11.3 ps
+slow           -3.3 ps          +2.5 ps          -14.1 ps         +12.9 ps
+fast           -2.0 ps          +1.5 ps          -5.8 ps          +4.9 ps
 ============== ================ ================ ================ ================
 
 The models give the outputs 5 to 14 ps later than sign-off, on early and late paths
@@ -308,6 +309,6 @@ Estimates
 
 The SRAM timing comes from the kit's Liberty views of the six macros. The fast-corner
 SRAM views are characterized at -55 C against -40 C for the cells. Power is given at
-the typical corner only (87.3 mW on the workload in run 16) and is an estimate,
+the typical corner only (88.9 mW on the workload in run 18) and is an estimate,
 because the SRAM power of that figure rests on the kit's typical view alone. LVS treats
 the SRAMs as black boxes.

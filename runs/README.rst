@@ -23,4 +23,6 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 14   ECO, views, sign-off to LVS  fcdfbd9    -0.125    -0.660    +0.025    0        0     recovery and one SRAM read path missed; 12 antenna nets
 15   fix stage, sign-off to LVS   4ae5898    -0.007    -0.007    +0.025    0        0     854,136 um2 cells, 53.4%; one SRAM read path missed by 7 ps
 16   fix stage, full sign-off     f8eaeb4    +0.082    0.000     +0.020    0        0     854,310 um2 cells, 53.4%; SIGNOFF PASS
+17   two builds, global route     030bd2e    -1.040    -18.996   -0.639    17       n/a   builds equal to global route; capture registers drawn along their strips
+18   two fix passes, sign-off     4eaba73    +0.230     0.000     +0.031     69       0     859,706 um2 cells, 53.6%; SIGNOFF FAIL on clock slew (152.7 ps) and record; stages to detailed route equal in 3 builds
 ==== ============================ ========== ========= ========= ========= ======== ===== ============

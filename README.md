@@ -7,118 +7,119 @@ ring for S1s within the drift window. Each search ends in one 128-bit trigger re
 for the event builder. The block is hardened flat on IHP SG13G2 at 140 MHz with six
 kit SRAMs and is configured over APB3.
 
-![Routed design (run 16): macros dark grey, cells coloured by unit](runs/16_routed.png)
+![Routed design (run 18): macros dark grey, cells coloured by unit](runs/18_routed.png)
 
-The design is **signed off**: `signoff` gives SIGNOFF PASS on run 16, with all 29
-checks passing, among them DRC (no marker; density was not checked, as the command
-notes), LVS (SRAMs as black boxes), antenna, slack in both modes at every corner,
-electrical limits, IR drop, power and the gate-level bench; every own check passes too.
-`signoff/pending` keeps only bench cases that are not run and one extra mutant draw.
-Run 16 is the flow of commit `f8eaeb4` (judged at `67dd24d`, which changes only the
-pending list): its ECO, extraction, fix and view stages ran on the detailed routes of
-a clean-checkout build (run 10; the stages before the ECO are unchanged since
-`5ac08f3`). A single `make signoff` of this flow from an empty build folder has not run
-yet.
-
-Since run 09 the flow has gained: antenna diodes and jumpers on the global routes and
-on the detailed routes, hold-buffer recovery judged at each corner, port budgets read
-after the parasitics, buffers at far-reaching SRAM outputs, layer adjustments that leave
-no global-route overflow, a full global route after the ECO's repair, and a fix stage
-that repairs the last misses on the extracted routes and reroutes only what it changes
-(`runs/11_eco_rework.rst`).
+The design is **not signed off**. On run 18, `signoff` passes 27 checks and fails two
+(`SIGNOFF FAIL`): `clocks`, because one clock pin (`u_input.pedestal[349]/CLK`) sees a
+slew of 152.73 ps at the typical corner against the limit of 150 ps, and `record`,
+because setup slack and wire length moved beyond 2% of `runs/signoff.csv`, which still
+holds run 16's figures. Every timing check of both modes at every corner passes (setup
++0.230 ns, hold +0.031 ns), and so do DRC, LVS, antenna, IR drop, the electrical limits,
+the bench on the final netlist and every own check, the view checks among them. Run 18
+is not one uninterrupted `make signoff`: its stages to the detailed route come from a
+clean clone, and its ECO and fix stages were rerun in that build folder as the scripts
+were fixed (`runs/18_clean_signoff.rst`). No single `make signoff` of the current flow
+has run from an empty build folder to its end.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit of the
-sources it ran on.
+sources it ran on. Run 18 is build A of `runs/18_clean_signoff.rst`: stages to the
+detailed route from a clean clone of `6a6a37a`, the ECO at `64c2d01`, and the fix, refix
+and final stages at `4eaba73`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock at the slow corner, placed | 7.14 ns; WNS -0.36 ns or better before the tree | WNS +0.210 ns, TNS 0 (ideal clocks, placement parasitics, scan flops, clock gates, 5% OCV, 3% uncertainty) | run 03, `ddd22cf` |
-| hold, slow and fast corners, placed | met | +0.080 ns slow, +0.049 ns fast (ideal clocks) | run 03, `ddd22cf` |
-| throughput | 1 sample set per strobe at 100 MS/s | 1.0 per strobe, 100.05 MS/s | bench `test=workload`, `7636a2e` |
-| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | bench `test=workload`, `7636a2e` |
+| core clock, routed | 7.14 ns, setup met in both modes at every corner | setup +0.230 ns (func, slow, `scan_out[0]`), +0.271 ns at a register (`u_bank[0]` read to `u_lane[0].u_unit.capture[50]`); recovery +0.409 ns | run 18, `4eaba73` |
+| hold, routed | met in both modes at every corner | +0.163 ns slow, +0.126 ns typical, +0.031 ns fast | run 18, `4eaba73` |
+| throughput | 1 sample set per strobe at 100 MS/s | 1.0 per strobe, 100.05 MS/s (bench `test=workload` in sign-off) | run 18, `4eaba73` |
+| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | run 18, `4eaba73` |
 | size at the first synthesis | about 31,000 logic cells | 30,199 with `LANES` = 2 (38,683 with 4), so `LANES` = 2 | run 01, `64b3e5f` |
-| size after timing fixes | recorded | 34,694 logic cells synthesized, 745,383 um2 of cells placed | run 03, `ddd22cf` |
-| utilization | 53% routed (52 to 54%) | 53.4% routed (854,310 um2 of cells and 519,478 um2 of macros over the 2,574,100 um2 core) | run 16, `f8eaeb4` |
-| global routing | no overflow | 0 overflows at the global-route stage (run 10) and at the ECO's full global route (run 14) | runs 10 and 14, `5ac08f3` and `fcdfbd9` |
-| outline | 1.6:1, west and east edges long, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um (2.5741 mm2) | `5af0578` |
-| gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | run 16, `f8eaeb4` |
-| static IR drop | 3% per rail | 0.23% VDD, 0.48% VSS at 170 feed points each | run 16, `f8eaeb4` |
-| routed timing | setup and hold met in both modes at every corner | setup +0.082 ns, recovery +0.481 ns (func, slow); hold +0.094 ns slow, +0.083 ns typical, +0.020 ns fast, both modes | run 16, `f8eaeb4` |
-| power | recorded | 87.3 mW on the workload, typical corner | run 16, `f8eaeb4` |
-| DRC, LVS | no marker, clean | no DRC marker (main and extra rules; density not checked); LVS clean, SRAMs as black boxes | run 16, `f8eaeb4` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (`signoff run signoff/ftrg.toml -j 8 --record`, figures in `runs/signoff.csv`) | run 16, flow `f8eaeb4`, judged at `67dd24d` |
+| utilization | 53% routed (52 to 54%) | 53.6% (859,706 um2 of cells and 519,478 um2 of macros over the 2,574,100 um2 core) | run 18, `4eaba73` |
+| outline | die area at most 2,645,742 um2, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um; goal met | run 18, `4eaba73` |
+| SRAM read capture | capture register at each SRAM pin | every capture register within 32.1 um of its pin edge and 7.3 um along it; no repeater on any read; read slack +0.271 to +0.992 ns (run 16: up to 1,813 um and 33 repeaters a macro) | run 18, `4eaba73` |
+| global routing | no overflow | 69 overflows, resolved by the detailed route (0 violations) | run 18, `6a6a37a` |
+| repeatability | equal builds | three builds from empty folders byte-equal at every stage to the detailed route | run 18, `6a6a37a` and `0460519` |
+| gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | run 18, `4eaba73` |
+| long cases | R3 across the 2^24 wrap, ageing at bit 23, S5 stall | 3 of 3 pass on the RTL (27 s) | run 18, `4eaba73` |
+| static IR drop | 3% per rail | 0.20% VDD, 0.22% VSS at 170 feed points each | run 18, `4eaba73` |
+| power | recorded | 88.9 mW on the workload, typical corner (estimate: the SRAM models are typical-only) | run 18, `4eaba73` |
+| DRC, LVS, antenna | no marker, clean | no DRC marker (862 rules; density not checked); LVS clean, SRAMs as black boxes; 0 antenna nets | run 18, `4eaba73` |
+| clock slew | 150 ps | 152.73 ps at one of 6,174 register clock pins, typical corner: **missed** | run 18, `4eaba73` |
+| hand-off views | read as the chip does | every item of `make check-views` passes; port slacks through the views within 20 ps of sign-off at both corners | run 18, `4eaba73` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `clocks` and `record` fail | run 18, `4eaba73` |
+
+Worst port slack of each interface in run 18 (ns, `make report-port-margins`; the
+`func` mode, since the 40 ns shift clock leaves over 15 ns of setup slack at every port):
+
+| corner | interface | input setup | input hold | output setup | output hold |
+|---|---|---|---|---|---|
+| slow | sample stream | 1.253 | 0.503 | | |
+| slow | event builder | 0.756 | 0.688 | 1.133 | 0.324 |
+| slow | APB | 10.476 | 0.380 | 12.260 | 0.408 |
+| slow | scan | 1.450 | 0.472 | 0.230 | 0.974 |
+| typical | sample stream | 2.171 | 0.327 | | |
+| typical | event builder | 1.294 | 0.424 | 1.614 | 0.157 |
+| typical | APB | 11.475 | 0.222 | 12.551 | 0.237 |
+| typical | scan | 2.306 | 0.278 | 1.552 | 0.588 |
+| fast | sample stream | 2.673 | 0.205 | | |
+| fast | event builder | 1.602 | 0.261 | 1.863 | 0.070 |
+| fast | APB | 11.994 | 0.128 | 12.713 | 0.140 |
+| fast | scan | 2.773 | 0.136 | 2.294 | 0.367 |
+
+Hold at the ports is the same in both modes.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`), review
-  table with both review rounds (`doc/design_review.rst`), verification plan
-  (`doc/verification.rst`).
-- Bit-exact reference model and case generator (`model/`) and the generated cases
-  (`tests/cases/`).
-- Full-size RTL (`rtl/`), with `LANES` set from the first synthesis.
-- Self-checking testbench (`tb/ftrg_tb.sv`): twelve runs in about 7 s, passing on the
-  RTL and on the synthesized and final netlists. Coverage and both mutant bars pass;
-  each survivor and why no port can see it is listed in `doc/verification.rst`.
-- Own checks, each seen to fail on a bad input: the scan shift simulation through every
-  chain (`tb/run_scan_shift.sh`), the four-state reset simulation
-  (`tb/run_reset_xcheck.sh`, Icarus), the reset-domain netlist check
-  (`flow/check_reset_domains.tcl`) and the floorplan and scan target check
-  (`flow/check_floorplan.tcl`).
-- Constraints for the `func` and `shift` modes (`flow/ftrg_func.sdc`,
-  `flow/ftrg_shift.sdc`) and the flow from RTL to GDS and hand-off views, with a
-  timing ECO on the extracted routes.
-- `make signoff` from a clean checkout to GDS, views, `signoff` and the own checks
-  (run 09, `5b03f30`). Runs 13 to 16 reran the ECO and later stages of the current
-  flow on the detailed routes of run 10's clean-checkout build (stages before the ECO
-  unchanged since `5ac08f3`); no single `make signoff` of the current flow from an empty
-  build folder has run yet.
-- Global routing without overflow (run 10 and the ECO's global routes of runs 13 to 16).
-- Antenna: diodes and jumpers on the global routes, on the ECO's global routes and on
-  the fix stage's detailed routes; 0 nets break the rule in run 16 (175 in run 09).
-- Electrical limits: every pin within its slew, load and fanout limits in run 16, the
-  SRAM pins too (SRAM outputs whose nets reach over 200 um are buffered in the ECO).
-- Utilization: 53.4% in run 16 (854,310 um2 of cells and 519,478 um2 of macros over the
-  2,574,100 um2 core), within 52 to 54%; the floorplan and scan target check passes on
-  the final database.
-- Timing in both modes at every corner (run 16): setup +0.082 ns, recovery +0.481 ns,
-  hold +0.094 ns slow and +0.020 ns fast, after the per-corner hold-buffer recovery
-  (1,414 buffers removed), port budgets counted from the mean clock arrival at each
-  corner, and the fix stage.
-- Own checks on run 16: floorplan and scan targets, the scan shift through all eight
-  chains (140 s), the reset-domain check and the four-state reset simulation pass.
-- RTL freeze at `ddd22cf`; the outline is fixed with it (see the table and
-  `doc/spec.rst`).
+- Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`),
+  integration notes (`doc/integration.rst`), review table (`doc/design_review.rst`),
+  verification plan (`doc/verification.rst`).
+- Bit-exact reference model, case generator and generated cases; the RTL, frozen at
+  `ddd22cf` with `LANES` = 2.
+- Self-checking testbench (`tb/ftrg_tb.sv`): twelve runs, passing on the RTL and on the
+  synthesized and final netlists; coverage and the default and `--seed 2` mutant bars.
+- Long cases (`tb/long/`, `make long-cases`, in CI): the literal R3 case, ageing at a
+  toggle of timestamp bit 23 and review case S5 pass on the RTL, and each fails on a
+  broken copy of the RTL.
+- Own checks, each seen to fail on a bad input: the floorplan and scan target check
+  (with the SRAM capture rule), the scan shift through every chain, the four-state reset
+  simulation, the reset-domain check, the long cases and the view checks.
+- SRAM read capture: the floorplan holds every capture register across from its read
+  pin, and the floorplan check fails one that lies more than 38.9 um away (runs 16 and
+  17 fail it, run 18 passes).
+- Repeatability: `optimize_mirroring`, which walked nets in address order, is gone, and
+  three builds of the flow from empty folders gave byte-equal databases and equal
+  figures at every stage to the detailed route (run 18).
+- The fix stage times its own result at each corner and mode on routes extracted after
+  its reroute, and repairs hold too; a second pass follows the first.
+- Hand-off views: GDS (no TopMetal2), LEF, slow and fast Liberty with on-chip variation
+  and an early view for output hold, SPEF, netlist and SDC of both modes, checked by
+  `make check-views` against the sign-off run.
+- Timing, DRC, LVS, antenna, IR drop and electrical limits on run 18, as in the table.
 
 Open:
 
-- A single `make signoff` of the current flow from an empty build folder has not run
-  yet: run 16 is the current flow's ECO, extraction, fix and view stages on run 10's
-  detailed routes (stages before the ECO unchanged since `5ac08f3`). On this machine
-  it takes about two hours to GDS (run 10's stages to the detailed route 58 min, run
-  14's ECO 36 min, run 16's fix stage 24 min) and 43 min of `signoff`.
-- `u_s2_queue.s2_record` lies far from the queue's SRAM: run 15 missed setup by
-  0.0072 ns on `A_DOUT[4]` through four repeaters, which the fix stage's drive-16
-  repeaters cover in run 16 (+0.082 ns). The plan puts every capture register at its
-  SRAM pin; the placement does not hold these registers there.
-- Not run, because each needs 2^23 to 2^24 strobes (40 to 85 s of simulation against a
-  budget of 40 s for all runs): the literal R3 case, ageing at a toggle of timestamp
-  bit 23, and the age-based stale rule of review case S5.
-- One further mutant draw (`--seed 3`) reaches 24 of 30 against the bar of 26; its
-  survivors are in `doc/verification.rst`.
-- The flow does not repeat bit for bit from detailed placement on: two clean runs of the
-  same stage inputs gave 211 and 230 global-route overflows (runs 08 and 09).
-- The ECO repairs on estimates and then routes the whole design again, so its figures
-  move at the final route (run 13: recovery by 0.30 ns on one reset tree). The fix
-  stage repairs on the extracted routes, but only by upsizing buffers on failing paths:
-  the resizer could not run on the routed database (`runs/11_eco_rework.rst`).
+- Sign-off: `signoff` fails `clocks` (152.73 ps of clock slew at
+  `u_input.pedestal[349]/CLK`, typical corner, against 150 ps; listed in
+  `signoff/pending`) and `record` (`runs/signoff.csv` holds run 16's figures; setup
+  slack and wire length of run 18 lie outside its 2% band). The flow measures no clock
+  slew before sign-off.
+- No single `make signoff` of the current flow has run from an empty build folder to its
+  end; such a run takes about three and a half hours here. Run 18's ECO and fix stages
+  ran in a build folder whose earlier stages came from a clean clone.
+- Release 1.0 is not cut: it needs that run and `signoff run --release`.
+- The `--seed 3` mutant draw reaches 25 of 30 against the bar of 26; its five survivors
+  and why no port shows them are in `doc/verification.rst`.
+- The global route of run 18 leaves 69 overflows in the west column near the sample pins
+  and in the east column beside the event-builder pins; the detailed route detours nets
+  there (a -2.688 ns setup miss before the ECO).
+- `u_bank[0]`'s SRAM clock arrives after the ring's registers, so its data and address
+  pins need delay cells for hold at the fast corner (209 in run 18).
 - The clock-tree stage reads the SDC again after the tree before any parasitics, so its
   hold repair counts the port budgets from a reference pin picked on unwired clock
-  arrivals; the ECO, which reads them after the extracted routes, decides the final
-  buffers.
+  arrivals; the ECO decides the final buffers.
 
 ## Using the repository
 
@@ -129,10 +130,14 @@ the flow's platform files in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`; the flow through global placement with the floorplan check; `signoff run --early` on the placed database; the reset-domain check; the four-state reset check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`; the flow through global placement with the floorplan check; `signoff run --early` on the placed database; the reset-domain check; the four-state reset check; the long cases |
 | `make place` | synthesis to detailed placement in `build/flow/`, then the floorplan check |
 | `make gds`, `make views` | routing, fill and the GDS with the SRAMs merged; LEF, Liberty (slow and fast), netlist, SPEF and SDC |
-| `make signoff` | rebuilds from a clean build folder, then runs `signoff` in full and the own checks |
+| `make signoff` | rebuilds from a clean build folder, then runs `signoff` in full and the own checks (floorplan and scan targets, scan shift, reset domains, four-state reset, long cases, views) |
+| `make long-cases` | the three cases of 2^23 to 2^24 strobes on the RTL with Verilator (`tb/long/`) |
+| `make check-views` | reads the hand-off views as the chip does and compares their port timing with the last sign-off run (`check-views-selftest` shows each item failing on a broken copy) |
+| `make report-sram-reads`, `make report-port-margins` | read-path slack and distance of each SRAM; worst port slack of each interface, mode and corner from the last sign-off run |
+| `make compare-builds OTHER_FLOW_DIR=DIR` | compares two build folders stage by stage (database checksums and figures) |
 | `make check-scan-shift` | shifts a pattern through every scan chain of the final netlist (`check-scan-shift-selftest` shows it failing on broken copies) |
 | `make count` | logic cells of the first synthesis for both `LANES` values |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
@@ -142,8 +147,11 @@ committed files. A stage reruns only when the content of its inputs changes. The
 are synthesis, floorplan, power grid, scan insertion, global placement, repair,
 detailed placement, scan restitching, clock trees, global routing, detailed routing,
 a timing ECO on the extracted routes with a full reroute, an extraction in a session of
-its own, a fix stage that repairs the last misses on those parasitics and reroutes only
-what it changes (with antenna diodes on the detailed routes), and the final database.
+its own, two passes of a fix stage that repairs the last setup and hold misses on those
+parasitics and reroutes only what it changes (with antenna diodes on the detailed
+routes), the timing of the fixed routes at each corner and mode, and the final database.
+Every OpenROAD stage runs at 8 threads (`flow/settings.tcl`), and two builds of one
+commit give byte-equal databases through the detailed route (run 18).
 
 The block is one flat level, so the sign-off timing of the block is its flat timing and
 there is no separate flat-timing script. The SDCs set no slew limit on clock paths, so
@@ -152,9 +160,9 @@ no clock slew measurement is needed beyond the Liberty limits that `signoff` che
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | testbench, reset check and generated cases |
+| `tb/`, `tests/cases/` | testbench, reset and scan checks, long-case bench (`tb/long/`) and generated cases |
 | `model/` | reference model and case generator |
 | `flow/` | Yosys and OpenROAD stage scripts, SDCs and own checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, review table, verification plan |
+| `doc/` | specification, interface, integration notes, review table, verification plan, release notes |
 | `runs/` | run table and records |
