@@ -121,6 +121,29 @@ foreach pin $hold_pins {
 puts "[expr {[llength $delayed] / 2}] hold pins to delay: [lmap {pin cell} $delayed {list [get_full_name $pin] $cell}]"
 puts "[llength $refused] hold pins left: $refused"
 
+# Find register clock pins that hang on a long trunk net
+# The tree builder left u_input.pedestal[349] on a level-6 net of 378 um that also feeds five leaf
+# buffers, and its clock pin saw 178 ps of slew at the slow corner and 152.7 ps at the typical one,
+# against sign-off's 150 ps (run 18). A register pin on a net that drives clock buffers, with a slow
+# slew over 0.16 ns, gets a leaf buffer of its own beside it.
+set fix_clock_slew 0.16
+set clock_leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $fix_clock_slew} {
+    continue
+  }
+  set trunk 0
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $other] ref_name]]} {
+      set trunk 1
+    }
+  }
+  if {$trunk} {
+    lappend clock_leaves $pin
+  }
+}
+puts "[llength $clock_leaves] register clock pins to buffer: [lmap pin $clock_leaves {get_full_name $pin}]"
+
 # Resize and insert within incremental global routing
 remove_fillers
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -145,6 +168,13 @@ foreach {pin cell} $delayed {
   insert_buffer -buffer_cell $cell -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name hold_fix_$count -net_name hold_fix_net_$count
+  incr count
+}
+foreach pin $clock_leaves {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell $clock_split_buffer -load_pins $pin \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name clock_fix_$count -net_name clock_fix_net_$count
   incr count
 }
 
