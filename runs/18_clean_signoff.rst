@@ -181,5 +181,12 @@ IR drop VDD / VSS                0.23% / 0.48%      0.20% / 0.22%
 SRAM read repeaters              129                0
 ================================ ================== ===================
 
+``signoff run signoff/ftrg.toml -j 6 --record`` on the same layout, from a clone with the
+locked copy beside it, renewed ``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  clocks       14 of 16 items passed, 430 s
+    SIGNOFF FAIL ftrg (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
 Not run: a single uninterrupted ``make signoff`` of ``4eaba73`` from an empty folder,
 and ``signoff run --release``.
