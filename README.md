@@ -7,25 +7,24 @@ ring for S1s within the drift window. Each search ends in one 128-bit trigger re
 for the event builder. The block is hardened flat on IHP SG13G2 at 140 MHz with six
 kit SRAMs and is configured over APB3.
 
-![Routed design (run 18): macros dark grey, cells coloured by unit](runs/18_routed.png)
+![Routed design (run 19): macros dark grey, cells coloured by unit](runs/19_routed.png)
 
-The design is **not signed off**. On run 18, `signoff run signoff/ftrg.toml --record`
-passes 28 checks and fails one (`SIGNOFF FAIL`): `clocks`, because one clock pin
-(`u_input.pedestal[349]/CLK`) sees a slew of 152.73 ps at the typical corner against the
-limit of 150 ps. That run recorded run 18's figures in `runs/signoff.csv`. Every timing check of both modes at every corner passes (setup
-+0.230 ns, hold +0.031 ns), and so do DRC, LVS, antenna, IR drop, the electrical limits,
-the bench on the final netlist and every own check, the view checks among them. Run 18
-is not one uninterrupted `make signoff`: its stages to the detailed route come from a
-clean clone, and its ECO and fix stages were rerun in that build folder as the scripts
-were fixed (`runs/18_clean_signoff.rst`). No single `make signoff` of the current flow
-has run from an empty build folder to its end.
+The layout of run 19 gives **SIGNOFF PASS**: `signoff run signoff/ftrg.toml` passes all
+30 checks, among them timing in both modes at every corner, clock slew, DRC, LVS,
+antenna, IR drop, the electrical limits, the gate-level bench and the die-area goal, and
+every own check passes, the view checks among them. Run 19 is not one uninterrupted
+`make signoff`: its stages to the detailed route come from a clean clone, and its ECO and
+fix stages were rerun in that build folder as the scripts were fixed
+(`runs/18_clean_signoff.rst`, `runs/19_clock_slew.rst`). No single `make signoff` of the
+current flow has run from an empty build folder to its end, so release 1.0 is not cut.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit of the
-sources it ran on. Run 18 is build A of `runs/18_clean_signoff.rst`: stages to the
-detailed route from a clean clone of `6a6a37a`, the ECO at `64c2d01`, and the fix, refix
-and final stages at `4eaba73`.
+sources it ran on. Runs 18 and 19 are build A of `runs/18_clean_signoff.rst`: stages to
+the detailed route from a clean clone of `6a6a37a`, the ECO at `64c2d01`, the first fix
+pass at `8bf4f1c`, and the refix and final stages at `4eaba73` (run 18) and `c12f447`
+(run 19). The two differ only by three clock leaf buffers.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -44,9 +43,9 @@ and final stages at `4eaba73`.
 | static IR drop | 3% per rail | 0.20% VDD, 0.22% VSS at 170 feed points each | run 18, `4eaba73` |
 | power | recorded | 88.9 mW on the workload, typical corner (estimate: the SRAM models are typical-only) | run 18, `4eaba73` |
 | DRC, LVS, antenna | no marker, clean | no DRC marker (862 rules; density not checked); LVS clean, SRAMs as black boxes; 0 antenna nets | run 18, `4eaba73` |
-| clock slew | 150 ps | 152.73 ps at one of 6,174 register clock pins, typical corner: **missed** | run 18, `4eaba73` |
+| clock slew | 150 ps | met at every register clock pin (run 18: 152.73 ps at one pin, typical corner) | run 19, `c12f447` |
 | hand-off views | read as the chip does | every item of `make check-views` passes; port slacks through the views within 20 ps of sign-off at both corners | run 18, `4eaba73` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` fails (`signoff run signoff/ftrg.toml -j 6 --record`, figures in `runs/signoff.csv`) | run 18, `4eaba73` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (`signoff run signoff/ftrg.toml -j 8`; `runs/signoff.csv` from run 18's `--record` run, within its 2% band) | run 19, `c12f447` |
 
 Worst port slack of each interface in run 18 (ns, `make report-port-margins`; the
 `func` mode, since the 40 ns shift clock leaves over 15 ns of setup slack at every port):
@@ -96,15 +95,12 @@ Closed:
 - Hand-off views: GDS (no TopMetal2), LEF, slow and fast Liberty with on-chip variation
   and an early view for output hold, SPEF, netlist and SDC of both modes, checked by
   `make check-views` against the sign-off run.
-- Timing, DRC, LVS, antenna, IR drop and electrical limits on run 18, as in the table.
+- Timing, DRC, LVS, antenna, IR drop and electrical limits on run 18, as in the table,
+  and SIGNOFF PASS on run 19, whose fix stage gives a register clock pin on a long trunk
+  net a leaf buffer of its own (run 18 missed the clock slew limit by 2.7 ps there).
 
 Open:
 
-- Sign-off: `signoff` fails `clocks` (152.73 ps of clock slew at
-  `u_input.pedestal[349]/CLK`, typical corner, against 150 ps; listed in
-  `signoff/pending`). The register hangs on a 378 um trunk net of the clock tree. The
-  fix stage of `c12f447` gives such a pin a leaf buffer of its own; that stage has not
-  been judged by `signoff` yet.
 - No single `make signoff` of the current flow has run from an empty build folder to its
   end; such a run takes about three and a half hours here. Run 18's ECO and fix stages
   ran in a build folder whose earlier stages came from a clean clone.
