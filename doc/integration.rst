@@ -220,12 +220,12 @@ Those were 0.90 to 0.96 of the late delay when the views were first checked.
 The clock tree paths give the mean clock latency from the pin to the block's
 registers, scaled by 0.95 (min) and 1.05 (max). The SRAMs are left out of the mean.
 Every port budget counts from that mean, so you balance the chip's clock to it. The
-values of run 18:
+values of run 20, the release build:
 
 ======== ======= ===================== =====================
 clock    corner  min_clock_tree_path   max_clock_tree_path
 ======== ======= ===================== =====================
-``clk``  slow    2.666 ns              2.947 ns
+``clk``  slow    2.667 ns              2.948 ns
 ``pclk`` slow    0.400 ns              0.442 ns
 ``clk``  fast    1.248 ns              1.380 ns
 ``pclk`` fast    0.171 ns              0.189 ns
@@ -289,13 +289,13 @@ hold, output setup and output hold, each for ``clk`` and ``pclk``. Inputs held b
 analysis and ``paddr[1:0]`` have no arcs, and ``rst_n`` has no functional budget, so
 they are not compared.
 
-The worst differences in run 18 (model slack minus sign-off slack, ``make check-views``
-after ``make signoff-checks``):
+The worst differences in run 20, the release build (model slack minus sign-off slack,
+``make check-views`` in ``make signoff``):
 
 ============== ================ ================ ================ ================
 corner         input setup      input hold       output setup     output hold
 ============== ================ ================ ================ ================
-slow           -3.3 ps          +2.5 ps          -14.1 ps         +12.9 ps
+slow           -3.3 ps          +2.5 ps          -14.0 ps         +12.9 ps
 fast           -2.0 ps          +1.5 ps          -5.8 ps          +4.9 ps
 ============== ================ ================ ================ ================
 
@@ -309,6 +309,6 @@ Estimates
 
 The SRAM timing comes from the kit's Liberty views of the six macros. The fast-corner
 SRAM views are characterized at -55 C against -40 C for the cells. Power is given at
-the typical corner only (88.9 mW on the workload in run 18) and is an estimate,
+the typical corner only (88.93 mW on the workload in run 20) and is an estimate,
 because the SRAM power of that figure rests on the kit's typical view alone. LVS treats
 the SRAMs as black boxes.

@@ -511,3 +511,27 @@ first synthesis as logic cells with buffers and ties aside. Two lanes save about
 cells. ``LANES`` is set to the value whose count is nearest 31,000, and the placed
 count (with ties, scan-enable and reset buffers and hold cells) is recorded beside it
 in the README.
+
+Measured performance
+--------------------
+
+The bench's ``workload`` run drives 30,000 samples at five strobes in seven ``clk``
+cycles with noise, masked streams, pile-up and 19 searches with an S1 written inside
+(``doc/verification.rst``). In the sign-off run of the release build (run 20,
+``runs/20_release.rst``), the bench gives these figures on the RTL at the 7.14 ns clock,
+and the power check takes the run's activity to the routed layout:
+
+=============================== ================================================ ===========
+figure                          result                                           required
+=============================== ================================================ ===========
+sample sets per strobe          1.0 (``SAMPLES`` over the strobes driven)        1
+sample rate                     100.05 MS/s                                      100 MS/s
+full-ring search                512 cycles with 2 lanes (1,024 lane cycles)      512, 2
+power on the workload           88.93 mW, typical corner, from the run's         recorded
+                                activity (estimate: the SRAM power rests on
+                                the kit's typical view alone)
+=============================== ================================================ ===========
+
+The same run passes on the synthesized and on the final netlist with cell delays
+(``gatesim`` in ``signoff``). Of the power, 37.7 mW is in the clock network and 4.4 mW
+in the six SRAMs; leakage is 0.014 mW.

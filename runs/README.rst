@@ -26,4 +26,5 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 17   two builds, global route     030bd2e    -1.040    -18.996   -0.639    17       n/a   builds equal to global route; capture registers drawn along their strips
 18   two fix passes, sign-off     4eaba73    +0.230     0.000     +0.031     69       0     859,706 um2 cells, 53.6%; SIGNOFF FAIL on clock slew (152.7 ps) and record; stages to detailed route equal in 3 builds
 19   refix rerun, full sign-off   c12f447    +0.230    0.000     +0.031    69       0     859,777 um2 cells, 53.6%; SIGNOFF PASS, 30 checks; clock slew 102.5 ps
+20   release build, --release     fcbe3e7    +0.230    0.000     +0.030    69       0     859,770 um2 cells, 53.6%; one make signoff from an empty folder; SIGNOFF PASS, also with --release
 ==== ============================ ========== ========= ========= ========= ======== ===== ============
