@@ -28,7 +28,8 @@ SESSION = flow/settings.tcl flow/common.tcl
 .PHONY: flow-inputs synth floorplan pdn scan global_place repair repair_shift detail_place place \
   scan_stitch cts cts_shift global_route detail_route eco eco_extract fix fix_extract refix refix_extract fix_report finish route gds views signoff signoff-checks \
   check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
-  check-scan-shift-selftest ci-place count clean-flow report-sram-reads compare-builds report-port-margins
+  check-scan-shift-selftest ci-place count clean-flow report-sram-reads compare-builds report-port-margins \
+  report-power report-power-selftest estimate-power
 
 flow-inputs:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
@@ -221,6 +222,26 @@ report-sram-reads:
 # Worst port slack of each interface, mode and corner, from the last sign-off run
 report-port-margins:
 	$(PYTHON) flow/report_port_margins.py build/signoff/ftrg
+
+# Power by group, unit, clock gate, clock branch and SRAM pin group, from the last sign-off run
+SIGNOFF_OUT_DIR ?= build/signoff/ftrg
+report-power:
+	$(PYTHON) flow/power_breakdown.py --signoff $(SIGNOFF_OUT_DIR) --flow $(FLOW_DIR)
+
+# The breakdown must fail on a cut power table, a total that differs from the report and a missing input
+POWER_SELFTEST_DIR ?= build/power_selftest
+report-power-selftest:
+	$(PYTHON) flow/power_breakdown.py --selftest --signoff $(SIGNOFF_OUT_DIR) --flow $(FLOW_DIR) \
+	  --work $(POWER_SELFTEST_DIR)
+
+# Workload power of a stage database, with the activity of an earlier sign-off run, to judge a change
+# at the clock-tree stage
+POWER_DB ?= $(FLOW_DIR)/9_cts.odb
+POWER_ACTIVITY ?= $(SIGNOFF_OUT_DIR)/activity/activity.tcl
+estimate-power:
+	@test -f $(POWER_ACTIVITY) || { echo "estimate-power: $(POWER_ACTIVITY) is missing"; exit 1; }
+	FTRG_OUT=$(FLOW_DIR) FTRG_POWER_DB=$(POWER_DB) FTRG_POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  $(OPENROAD) flow/estimate_power.tcl
 
 # Two builds stage by stage
 compare-builds:
