@@ -523,6 +523,82 @@ proc split_clock_fanout {buffer_cell limit} {
   puts "$split clock nets split to at most $limit sinks"
 }
 
+# Move each SRAM's clock pins up their branch until they arrive a planned time before the mean
+# register arrival at the slow corner. The tree builder balances the macros to the registers with
+# chains of delay buffers, which also push the macros' input hold onto the registers that drive them.
+proc advance_macro_clocks {early limit} {
+  set block [ord::get_db_block]
+
+  # Mean register arrival
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match *sdfrbp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set total [expr {$total + [sta::pin_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  puts [format "mean register clock arrival %.3f ns over %d registers" $mean $count]
+
+  # Group the macro clock pins by net
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+
+  # Step each group up one driver at a time
+  set removed 0
+  dict for {net_name pins} $groups {
+    set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set start [sta::pin_property [get_pins [lindex $names 0]] arrival_max_rise]
+    set steps 0
+    while {1} {
+      set net [[lindex $pins 0] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      set input [$buffer findITerm A]
+      set upper [$input getNet]
+      set upper_loads [expr {[llength [$upper getITerms]] - 1}]
+      set arrival [sta::pin_property [get_pins [$buffer getName]/A] arrival_max_rise]
+      if {$mean - $arrival > $early || $upper_loads + [llength $pins] > $limit} {
+        break
+      }
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $upper
+      }
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      incr steps
+    }
+    estimate_parasitics -placement
+    set arrival [sta::pin_property [get_pins [lindex $names 0]] arrival_max_rise]
+    puts [format "%s: %d steps up, arrival %.3f ns, was %.3f, %.3f ns before the registers" \
+      [join $names " "] $steps $arrival $start [expr {$mean - $arrival}]]
+  }
+  puts "$removed clock buffers removed from the macro branches"
+}
+
 # Block Metal2 and Metal4 over the SRAMs, apart from a strip along the pin edge. The SRAM views leave
 # gaps between their Metal4 supply pins, and wires that the router ran through them shorted to the
 # supply. Metal3 and Metal1 are closed in the views already, so only Metal5 crosses a macro.

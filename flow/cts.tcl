@@ -9,7 +9,8 @@ set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
 
 # Build both trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 report_clock_skew
@@ -29,6 +30,10 @@ set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
 report_clock_latency -clock [all_clocks]
 report_timing_summary "after the tree"
+
+# Bring the SRAM clocks ahead of the registers
+advance_macro_clocks $macro_clock_advance $clock_cluster_size
+report_timing_summary "after the SRAM clock advance"
 
 # Repair at both corners
 repair_design

@@ -129,6 +129,13 @@ set hold_margin 0.05
 # The Liberty fanout limit of 8 holds on clock nets too, so a leaf buffer takes at most eight sinks.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+# A leaf buffer drives at most eight flops over 60 um, which a buf_4 does within the clock slew limit,
+# while a buf_16 there cost about 15 mW of the workload's power in internal switching.
+set clock_leaf_buffer sg13g2_buf_4
+# The SRAM clock pins arrive this much before the mean register clock at the slow corner, so that the
+# macros' input hold of about 1 ns is mostly met without delay cells. The write setup at the SRAM
+# inputs keeps over 1 ns and the read paths gain the same time.
+set macro_clock_advance 0.9
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
@@ -141,9 +148,10 @@ set macro_pin_strip 1.0
 # Metal2 and Metal3 keep about half their tracks free in global routing, so that the detailed router
 # finds room for pin access and does not crowd Metal2. At 0.65 on Metal2, 0.5 on Metal3 and 0.15 on
 # Metal4, the vertical tracks of the side columns beside the SRAM stacks ran short (230 overflows, in
-# the west column at y 650 to 700 um and the east column at y 1,050 to 1,100 um); these values left
-# none on the same clock-tree database.
-set layer_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.10 Metal5 0.15}
+# the west column at y 650 to 700 um and the east column at y 1,050 to 1,100 um). Metal5 keeps 10%:
+# at 15% two Metal5 cells overflowed in the east column at x 1,116 to 1,123 um, under the TopMetal1
+# strap at x 1,119.9 um, whose via stacks down to the Metal1 rails take Metal5 tracks there.
+set layer_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.10 Metal5 0.10}
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
 # The detailed routes differ from the global ones, so repair aims 30% below the limit.
