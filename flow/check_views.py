@@ -23,10 +23,13 @@ CHIP_LAYERS = ["TopMetal2", "TopVia2"]
 SRAM_PREFIX = "RM_IHPSG13_"
 
 # Port slack agreement, model against sign-off (ns)
-# The model's setup and hold arcs are scalars taken at the sign-off input slew, and the flow extracts
-# the views' SPEF itself, so a few picoseconds of spread are normal. A driver or a clock latency
-# counted twice moves every arc of a clock by 0.1 ns or more.
-TOLERANCE_NS = 0.020
+# A view may show less slack than sign-off, by up to 20 ps, but never more, for setup as for hold, since
+# more slack hides a violation from the chip. A driver or a clock latency counted twice moves every arc
+# of a clock by 0.1 ns or more. The views give their delays to 10 fs, so each difference is rounded to
+# that step before it is judged.
+PESSIMISTIC_NS = 0.020
+OPTIMISTIC_NS = 0.0
+STEP_NS = 0.00001
 PORT_CLASSES = [("input", "max", "input setup"), ("input", "min", "input hold"),
                 ("output", "max", "output setup"), ("output", "min", "output hold")]
 
@@ -660,7 +663,9 @@ def check_timing(results, views, signoff, work, corner, limits, derates, held, p
     unbudgeted = sorted(port for port, clock in compared.items() if clock is None)
     if unbudgeted:
         print(f"   no port budget in func mode, not compared: {' '.join(unbudgeted)}", flush=True)
-    worst = {}
+    # A positive difference is slack that the view shows and sign-off does not
+    highest = {}
+    lowest = {}
     classes = {}
     lost = []
     only_model = 0
@@ -675,19 +680,25 @@ def check_timing(results, views, signoff, work, corner, limits, derates, held, p
             if key not in reference:
                 only_model += 1
                 continue
-            difference = timed[key] - reference[key]
+            difference = round((timed[key] - reference[key]) / STEP_NS) * STEP_NS
             group = (side, port.split("[")[0])
-            if group not in worst or abs(difference) > abs(worst[group][0]):
-                worst[group] = (difference, port, timed[key], reference[key])
-            entry = classes.setdefault((ports[port], side, clock), {"count": 0, "over": 0, "worst": None})
+            if group not in highest or difference > highest[group][0]:
+                highest[group] = (difference, port, timed[key], reference[key])
+            if group not in lowest or difference < lowest[group]:
+                lowest[group] = difference
+            entry = classes.setdefault((ports[port], side, clock), {"count": 0, "over": 0, "highest": None,
+                                                                    "lowest": None})
             entry["count"] += 1
-            if abs(difference) > TOLERANCE_NS:
+            if not -PESSIMISTIC_NS <= difference <= OPTIMISTIC_NS:
                 entry["over"] += 1
-            if entry["worst"] is None or abs(difference) > abs(entry["worst"][0]):
-                entry["worst"] = (difference, port)
-    for (side, base), (difference, port, model, signed) in sorted(worst.items()):
-        print(f"   {'setup' if side == 'max' else 'hold':<5} {base:<11} worst {port:<16} model {model:8.3f} "
-              f"sign-off {signed:8.3f} difference {difference * 1000:+7.1f} ps", flush=True)
+            if entry["highest"] is None or difference > entry["highest"][0]:
+                entry["highest"] = (difference, port)
+            if entry["lowest"] is None or difference < entry["lowest"][0]:
+                entry["lowest"] = (difference, port)
+    for (side, base), (difference, port, model, signed) in sorted(highest.items()):
+        print(f"   {'setup' if side == 'max' else 'hold':<5} {base:<11} highest {port:<16} model {model:8.3f} "
+              f"sign-off {signed:8.3f} difference {difference * 1000:+8.2f} ps, lowest "
+              f"{lowest[(side, base)] * 1000:+8.2f} ps", flush=True)
     if only_model:
         print(f"   {only_model} port paths are not in the sign-off report, which keeps the worst path of "
               f"each endpoint only, so they are not compared", flush=True)
@@ -699,10 +710,12 @@ def check_timing(results, views, signoff, work, corner, limits, derates, held, p
             if entry is None:
                 results.fail(f"{name} {label} {clock}", "no port of this class compared")
                 continue
-            difference, port = entry["worst"]
+            high, high_port = entry["highest"]
+            low, low_port = entry["lowest"]
             results.item(not entry["over"], f"{name} {label} {clock}",
                          f"{entry['count'] - entry['over']} of {entry['count']} ports within "
-                         f"{TOLERANCE_NS * 1000:.0f} ps, worst {port} {difference * 1000:+.1f} ps")
+                         f"{-PESSIMISTIC_NS * 1000:.0f} to {OPTIMISTIC_NS * 1000:+.0f} ps, {low * 1000:+.2f} ps "
+                         f"({low_port}) to {high * 1000:+.2f} ps ({high_port})")
 
 
 def cell_library(corner):
@@ -961,6 +974,20 @@ def selftest(views, signoff, work):
         folder = copy_views(name)
         rewrite(folder, view, shift_arc(pin, kind, delta))
         cases.append((name, folder, expected))
+
+    # Make the early clock to output of eb_valid 15 ps late, which shows more output hold slack than sign-off
+    folder = copy_views("early_output_late")
+    def delay_early_output(text):
+        start = text.index('pin("eb_valid")')
+        arc = re.compile(r"timing\(\) \{[^{}]*timing_type : rising_edge;.*?\n      \}", re.S)
+        match = arc.search(text, start)
+        shifted = re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
+                         lambda table: table.group(1) + 'values("' + ",".join(
+                             f"{float(value) + 0.015:.5f}" for value in table.group(2).split(",")) + '")',
+                         match.group(0))
+        return text[:match.start()] + shifted + text[match.end():]
+    rewrite(folder, "ftrg_top_slow_early.lib", delay_early_output)
+    cases.append(("early_output_late", folder, "timing slow output hold clk"))
 
     # Add one TopMetal2 box
     folder = copy_views("gds_topmetal2")

@@ -37,11 +37,66 @@ set ::clock_tree_built 1
 read_constraints flow/ftrg_func.sdc
 report_timing_summary "$corner corner, extracted"
 
+# Write every derated delay into its arc, at sign-off conditions
+# write_timing_model sets all derates aside, so the on-chip variation of the SDC (0.95 early, 1.05 late
+# on cells and nets) is written into each delay arc instead. The arcs are written while the port drivers
+# still shape the slews at the first cells of every port net, because an ideal ramp at the port reaches
+# them slower through the net (1.9 ps more delay in the first clock buffer at the slow corner).
+set early_derate 0.95
+set late_derate 1.05
+proc annotate_edges {vertices} {
+  global early_derate late_derate
+  set scene [sta::cmd_scene]
+  set count 0
+  foreach vertex $vertices {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[sta::timing_role_is_check [$edge role]]} {
+        continue
+      }
+      foreach arc [$edge timing_arcs] {
+        lassign [$edge arc_delays $arc] fastest slowest
+        sta::set_arc_delay $edge $arc $scene min [expr {$fastest * $early_derate}]
+        sta::set_arc_delay $edge $arc $scene max [expr {$slowest * $late_derate}]
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
+}
+sta::find_delays
+set cell_vertices {}
+foreach pin [get_pins -hierarchical *] {
+  lappend cell_vertices {*}[$pin vertices]
+}
+puts "[annotate_edges $cell_vertices] cell and net arcs annotated"
+
+# Record the delay of each port net with its driver
+proc port_net_delays {} {
+  set delays {}
+  foreach port [all_inputs] {
+    foreach vertex [[sta::get_port_pin $port] vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        foreach arc [$edge timing_arcs] {
+          dict set delays [list [get_full_name $port] [get_full_name [$edge to_pin]] [$arc to_edge_name]] \
+            [$edge arc_delays $arc]
+        }
+      }
+      $edges finish
+    }
+  }
+  return $delays
+}
+set driven_delays [port_net_delays]
+
 # Replace each input driver by the slews that it gives
 # The model's user adds its own driver, whose delay would otherwise count twice in every input arc.
 # The slews stay, because the setup and hold arcs are scalars and would otherwise be taken at an
 # ideal input. OpenSTA has no command that removes a driving cell, so each is set to a null cell.
-sta::find_delays
 set input_slews {}
 foreach port [all_inputs] {
   set slews {}
@@ -63,7 +118,32 @@ foreach {port slews} $input_slews {
 }
 puts "[expr {[llength $input_slews] / 2}] input drivers replaced by their slews"
 
+# Record each port net's own delay beside its delay with the driver
+sta::find_delays
+set ports_file $flow_dir/ftrg_top_${corner}_ports.tsv
+set stream [open $ports_file w]
+dict for {key ideal} [port_net_delays] {
+  puts $stream [join [concat $key [lmap delay [concat [dict get $driven_delays $key] $ideal] {
+    format %.9f [expr {$delay * 1e9}]
+  }]] \t]
+}
+close $stream
+
+# Write the port nets' own delays into their arcs
+set port_vertices {}
+set ports [[sta::top_instance] pin_iterator]
+while {[$ports has_next]} {
+  lappend port_vertices {*}[[$ports next] vertices]
+}
+$ports finish
+puts "[annotate_edges $port_vertices] port net arcs annotated"
+
+# Remove the SDC derates, which the arcs now hold
+unset_timing_derate
+
 # Measure the mean register latency of each clock from its pin
+# The latency of each register is taken midway between its early and late arrival, which is its
+# delay without derates.
 set insertions {}
 foreach clock {clk pclk} {
   set mean [mean_clock_arrival $clock]
@@ -71,67 +151,57 @@ foreach clock {clk pclk} {
   puts [format "%s mean register latency %.4f ns from the pin" $clock $mean]
 }
 
-# Write every derated delay into its arc
-# write_timing_model sets all derates aside, so the on-chip variation of the SDC (0.95 early, 1.05 late
-# on cells and nets) is written into each delay arc instead. In the early pass the late delay takes
-# the early value too, which gives the early clock to output.
-set early_derate 0.95
-set late_derate 1.05
-proc annotate_delays {pass} {
-  global early_derate late_derate
-  set scene [sta::cmd_scene]
-  set pins [get_pins -hierarchical *]
-  set ports [[sta::top_instance] pin_iterator]
-  while {[$ports has_next]} {
-    lappend pins [$ports next]
-  }
-  $ports finish
-  set count 0
-  foreach pin $pins {
-    foreach vertex [$pin vertices] {
-      set edges [$vertex out_edge_iterator]
-      while {[$edges has_next]} {
-        set edge [$edges next]
-        if {[sta::timing_role_is_check [$edge role]]} {
-          continue
-        }
-        foreach arc [$edge timing_arcs] {
-          lassign [$edge arc_delays $arc] fastest slowest
-          if {$pass eq "derate"} {
-            sta::set_arc_delay $edge $arc $scene min [expr {$fastest * $early_derate}]
-            sta::set_arc_delay $edge $arc $scene max [expr {$slowest * $late_derate}]
-          } else {
-            sta::set_arc_delay $edge $arc $scene max $fastest
-          }
-          incr count
-        }
+# Record the earliest and latest clock to output arrival of every output
+# The clock source latency is left to the user. The annotated delays hold the SDC's output load, while
+# write_timing_model builds each clock to output table as if the arrival had been taken without it and
+# adds the load slope of the output's driver on top. Every table is anchored at these arrivals instead,
+# at the SDC load, or the load counts twice (14 ps late at the slow corner in release 1.0).
+set_clock_latency -source 0 [all_clocks]
+set arrivals_file $flow_dir/ftrg_top_${corner}_arrivals.tsv
+set stream [open $arrivals_file w]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] != 1} {
+        error "$name: no $side path to a $edge edge"
       }
-      $edges finish
+      set end [lindex $ends 0]
+      set start [get_property $end startpoint]
+      if {[$start is_top_level_port]} {
+        error "$name: the $side path to a $edge edge starts at the port [get_full_name $start]"
+      }
+      set clock [get_name [get_property $end startpoint_clock]]
+      puts $stream [join [list $name $clock $edge $side [format %.9f [expr {[$end data_arrival_time] * 1e9}]] \
+        [format %.6f [expr {$load * 1e12}]]] \t]
     }
   }
-  puts "$count arcs annotated ($pass)"
 }
-sta::find_delays
-annotate_delays derate
+close $stream
+puts "[llength [all_outputs]] outputs: clock to output arrivals recorded"
 
-# Write the model with late delays, and again with early ones
-# The clock source latency is left to the user.
-set_clock_latency -source 0 [all_clocks]
+# Write the model with late delays
 set main_model $views_dir/ftrg_top_$corner.lib
-set early_model $flow_dir/ftrg_top_${corner}_early_model.lib
 write_timing_model -library_name ftrg_top_$corner -cell_name ftrg_top $main_model
-annotate_delays early
-write_timing_model -library_name ftrg_top_${corner}_early -cell_name ftrg_top $early_model
 
-# Set the clock tree paths and build the early view
+# Set the clock tree paths and the clock to output arcs, and build the early view
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set tree_options {}
 foreach {clock mean} $insertions {
   lappend tree_options --tree $clock [expr {$mean * $early_derate}] [expr {$mean * $late_derate}]
 }
-puts [exec $python flow/early_liberty.py --main $main_model --early-model $early_model \
+set stream [open flow/ftrg_func.sdc]
+set constraints [read $stream]
+close $stream
+if {![regexp {set_driving_cell -lib_cell (\S+) -pin (\S+) \[all_inputs\]} $constraints -> driver_cell driver_pin]} {
+  error "flow/ftrg_func.sdc sets no driving cell on all inputs"
+}
+puts [exec $python flow/early_liberty.py --main $main_model --arrivals $arrivals_file --ports $ports_file \
+  --driver [lindex $corner_libs($corner) 0] $driver_cell $driver_pin --derates $early_derate $late_derate \
   --output $views_dir/ftrg_top_${corner}_early.lib {*}$tree_options]
-file delete $early_model
+file delete $arrivals_file $ports_file
 puts "wrote $main_model, ftrg_top_${corner}_early.lib and ftrg_top_$corner.spef"
 
 # Layout abstract and constraints, once
