@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work. Each finding below was shown with a
 concrete failing case. The table keeps the case, its
 severity, the fix in the specification and the test or run that covers it. Bench runs
-are named as in ``design.json`` (``test=NAME``). A second round worked five further
-cases through the plan (S1 to S5 below).
+are named as in ``design.json`` (``test=NAME``), and long cases as in
+``tb/long/run_long_cases.sh``. Every bench run, long case and check named in the last
+column passed in run 20, the release 1.0 build of ``fcbe3e7`` (``runs/20_release.rst``),
+unless the row names another run. A second round worked five further cases through the
+plan (S1 to S5 below).
 
 First round
 -----------
@@ -39,15 +42,16 @@ First round
      - serious
      - Fill count drops at every toggle of timestamp bit 23; ``drift_max`` below 2^23;
        queued S2s age the same way and give stale records; writable timestamp.
-     - ``wrap``: pairs across the wrap and stale S2s after a timestamp write. The literal
-       2^24-sample case is listed in ``doc/verification.rst``.
+     - ``wrap``: pairs across the wrap and stale S2s after a timestamp write; long cases
+       ``wrap24`` (the literal case, multiplicity 0), ``ageing23`` (fill count at two
+       toggles of bit 23) and ``stall_s5`` (an S2 made stale by its age)
    * - R4
      - Stalling the whole search for each ring write gives 1,028 port cycles.
      - serious
      - Only the written bank's lane waits; each bank gets 256 port cycles and the lane
        skips exactly the replaced rows.
-     - ``workload`` and ``ring``: S1s written during searches, ``search_cycles`` 256,
-       the ``goals`` check
+     - ``workload`` and ``ring``: S1s written during searches, ``search_cycles`` 512
+       with two lanes, the ``goals`` check
    * - R5
      - A quiet baseline (narrow = wide = 0) is S1-like in every sample.
      - serious
@@ -58,7 +62,9 @@ First round
      - serious
      - West column about 250 um, east about 115 um, ``u_apb`` and ``u_regs`` at the north
        end of the east column.
-     - placed cell area per region in the floorplan check
+     - density by region in the floorplan check, after global placement in
+       ``make ci`` and on the routed design in ``make signoff`` (run 20: west column
+       55.0%, east column 55.1%)
    * - R7
      - At ``M`` = 1 port B reads the word port A writes in the same cycle.
      - serious
@@ -70,7 +76,8 @@ First round
      - serious
      - No flop is cleared by the other domain's reset; each side sees the other's reset
        as a synchronized level; held data has no reset.
-     - ``reset_sweep``: each reset in each cycle of a bridge transfer
+     - ``reset_sweep``: each reset in each cycle of a bridge transfer; the
+       reset-domain check (``make check-reset-domains``) on the synthesized netlist
    * - R9
      - After a wrap, read order picks an old S1 on equal areas.
      - minor
@@ -85,7 +92,8 @@ First round
      - The planned size is locked at twice the estimate.
      - minor
      - No change: the locked value is a ceiling; the placed count is recorded.
-     - README size row
+     - ``size`` check (34,694 logic cells against a ceiling of 93,000); 49,098 placed
+       cells in ``runs/20_release.rst``
    * - R12
      - A register write or a restart request in a cycle without a strobe is lost.
      - serious
@@ -97,12 +105,14 @@ First round
      - serious
      - Every register that can reach an output, a running sum or an SRAM write is
        cleared by the core reset.
-     - gate-level runs from random starts; the four-state reset simulation
+     - ``gatesim``: every run on the synthesized and final netlists from three random
+       starts and all ones; the four-state reset simulation (``tb/run_reset_xcheck.sh``)
    * - R14
      - A large S1 leaves a phantom S2 region behind it.
      - serious
      - S2 regions below ``s2_area_min`` are not queued.
-     - ``baseline``: a large S1 alone gives no record
+     - ``baseline``: a large S1 alone gives no record, and an S1 followed by an S2 at
+       short drift gives one
    * - R15
      - Two full descriptors and an 11-bit multiplicity need 130 bits.
      - minor
@@ -124,7 +134,8 @@ First round
      - minor
      - A slot is freed only when its read has taken the port; a drop does not use the
        port.
-     - ``overflow``
+     - ``overflow``: 64 queued and 4 dropped, then 24 S2s while the queue drains. An
+       arrival in the cycle in which a full queue is read is not aimed at.
    * - R19
      - Multi-register limits change one at a time; the core runs unconfigured.
      - minor
@@ -135,7 +146,8 @@ First round
      - minor
      - Every reset synchronizer output and cross-domain level is behind a
        ``test_mode`` multiplexer.
-     - scan shift simulation
+     - scan shift simulation (``make check-scan-shift``) on the final netlist:
+       ``RESET_B`` and ``SCE`` high at every scan flop through the shift
    * - R21
      - The limits accept a workload at 10 MS/s.
      - serious
@@ -145,28 +157,31 @@ First round
      - The placed count picks two lanes for reasons that are not function.
      - minor
      - ``LANES`` is set from the first synthesis's logic cells.
-     - README size row
+     - README size row (run 01, ``make count``); placed count in
+       ``runs/20_release.rst``
    * - R23
      - One delay cell does not meet the SRAM input hold at realistic slews.
      - minor
      - About two delay cells per ``DIN`` and ``ADDR`` bit are budgeted.
-     - hold at the slow and fast corners after the tree
+     - about 1,270 delay cells on the SRAM ``DIN`` and ``ADDR`` pins after the tree
+       (run 06); routed hold at every corner in ``signoff``
    * - R24
      - Floorplan figures incomplete (peak count, channel heights, north pins).
      - minor
      - Both peak instances counted; C1 370 um, C2 and C3 186 um; north pins over the
        side columns.
-     - placed area per region
+     - density by region and pin sides in the floorplan check
    * - R25
      - No locked utilization goal.
      - minor
      - No change: the project's own script measures utilization against the routed core.
-     - floorplan check
+     - utilization in the floorplan check on the routed design (53.6%)
    * - R26
      - A ready_q copy registered in ``u_search`` is 1.2 mm from the ``eb_ready`` pin.
      - minor
      - Every ready_q copy is registered in ``u_out`` beside the pin.
-     - placed timing of the ``eb_ready`` paths
+     - ``eb_ready`` input budget in ``signoff`` (+0.809 ns at the slow corner,
+       ``make report-port-margins``)
 
 Second round
 ------------
@@ -222,4 +237,65 @@ Second round
      - serious
      - The active S2's age is checked in every cycle by a unit that ready_q does not
        hold; an age of 2^23 samples makes the record stale.
-     - not run: it needs a stall of 2^23 samples; listed in ``doc/verification.rst``
+     - long case ``stall_s5``: ``eb_ready`` low for 16,796,942 samples in mid-search of a
+       full ring gives a stale record with multiplicity 0
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (power and area recovery in the frozen outline) was read
+against the requirements and release 1.0 before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A reduction gated on "search active" drops the record, or repeats it when the gate
+       closes one cycle late, because ``search_s2`` loads the cycle after ``search_end``
+       and ``record_valid`` two cycles after it.
+     - serious
+     - Release 1.1 changes no enable: the gates keep their ``ready_q`` enables, and the
+       RTL is that of release 1.0. A later enable must be true in every cycle in which a
+       register behind its gate loads.
+     - the locked bench's record checks on the unchanged RTL; a search-active gate is
+       listed as the next saving in ``runs/21_power_breakdown.rst``
+   * - P2
+     - The tree builder cannot give an SRAM a planned clock skew, and a zero skew still
+       leaves the macros' own input hold window to delay cells.
+     - serious
+     - The clock-tree stage moves each SRAM clock pin up its balancing chain until it
+       arrives ``macro_clock_advance`` (0.9 ns) before the mean register clock at the
+       slow corner.
+     - the clock-tree log and ``runs/21_power_breakdown.rst``: arrival of each SRAM
+       clock pin, delay and hold cells by SRAM before and after; write setup and read
+       slack at every corner in ``signoff``
+   * - P3
+     - The ``record`` check holds the figures within 2% of ``runs/signoff.csv``, so a 10%
+       power saving fails ``make signoff`` until the new figures are recorded.
+     - minor
+     - The candidate build is recorded with ``signoff run --record`` and
+       ``runs/signoff.csv`` is committed first. The release build is then made from a
+       fresh clone of that commit.
+     - the release procedure in ``doc/release_notes.rst``
+   * - P4
+     - A one-sided view comparison lets a view ship that is pessimistic by a doubled
+       latency, or optimistic on output hold by the view's own offset.
+     - serious
+     - ``make check-views`` allows 0 ps on the optimistic side of hold and 20 ps on the
+       pessimistic side.
+     - ``make check-views-selftest``: cases that move hold 0.1 ns to the safe side and one
+       whose early view is 15 ps late must fail
+   * - P5
+     - A gate beside its sinks leaves the trunk toggling, and leaf clusters larger than
+       eight break the kit's fanout limit on clock nets.
+     - minor
+     - The leaf cluster stays at eight sinks within 60 um; the leaf buffer is
+       ``sg13g2_buf_4``.
+     - the clock-tree table by branch in ``runs/21_power_breakdown.rst``; the
+       ``electrical`` check on clock nets

@@ -116,6 +116,12 @@ All twelve runs are listed in the ``bench`` entry of ``design.json``. Times are 
 times on the RTL with two lanes (Verilator, one thread), and records is the number
 checked. Together the runs take about 8.5 s of run time under ``signoff``.
 
+``signoff`` runs all twelve on the RTL (``bench``), and on the synthesized and the final
+netlist from three random starts and from all ones (``gatesim``). ``make ci`` runs the
+RTL bench with coverage and mutants, and ``make signoff`` runs every check. In run 20,
+the release 1.0 build of ``fcbe3e7``, the twelve runs passed on the RTL and all 24
+netlist runs passed.
+
 ============ ====== ======== ============= ==========================================================================
 run          time   records  findings      what it covers
 ============ ====== ======== ============= ==========================================================================
@@ -266,8 +272,10 @@ Second review cases
 -------------------
 
 Each case of the second review (S1 to S5 in ``doc/design_review.rst``) has a directed
-step. To show that a step can fail, a copy of the RTL with the fault put back was built
-outside the repository and run against it. The RTL passes every step.
+step. To show that a step can fail, a copy of the RTL with the fault put back was run
+against it. The copies for S1 to S4 were built outside the repository, and those for S5
+are made by the long-case script (``--broken``, see Long cases). The RTL passes every
+step.
 
 ===== ============================== ============================================ =====================================
 case  run and step                   fault put back in a copy of the RTL          result on the copy
@@ -330,6 +338,10 @@ Mutants
 ``signoff run signoff/ftrg.toml --only bench,coverage,mutants`` runs the twelve runs
 against mutants of the RTL, and ``--seed 2`` and ``--seed 3`` draw other sets. The bars
 are 85% of the 30 mutants drawn over all modules and 70% of the 20 in control logic.
+``signoff`` judges the default draw, in ``make ci`` and in ``make signoff``, and in run 20
+it caught 29 of 30 and 19 of 20, as in the first row below. The ``--seed 2`` and
+``--seed 3`` draws are run by hand, and the shortfall of the ``--seed 3`` draw stands in
+``signoff/pending``.
 
 ========= ========================== ========================== ==========
 draw      all modules                control logic              time
@@ -434,10 +446,11 @@ The script takes the SRAM models (``-DFUNCTIONAL``) and the cell models, among t
 ``sg13g2_slgcp_1``, from the PDK, so it needs ``PDK_ROOT``. It needs Icarus Verilog 13
 or later, because version 12 leaves the delayed inputs of the cells' timing checks
 undriven and every clock gate then stays closed. It fails on a missing tool, model or
-file, a compile error, a simulator error or time-out, and any unknown value. On the RTL it
-passes with one record sent. A copy of the RTL in which ``eb_valid`` was taken out of
-the early reset failed with ``eb_valid is x`` in the first two ``clk`` cycles after the
-release, as it should.
+file, a compile error, a simulator error or time-out, and any unknown value. ``make ci``
+and ``make signoff`` run it on the RTL, where it passes with one record sent (run 20:
+1,500 ``clk`` and 429 ``pclk`` cycles checked). A copy of the RTL in which ``eb_valid``
+was taken out of the early reset failed with ``eb_valid is x`` in the first two ``clk``
+cycles after the release, as it should.
 
 Readings of the specification
 -----------------------------
@@ -463,6 +476,7 @@ Long cases
 Three cases need more than 2^23 strobes, so they run outside the ``signoff`` bench, whose
 runs must end within 40 s together. You run them with ``make long-cases``, or with
 ``tb/long/run_long_cases.sh``, whose ``-o DIR`` moves the build from ``build/long_cases``.
+``make ci`` runs that target, and ``make signoff`` runs it as one of its own checks.
 ``tb/long/long_cases.py`` writes each case and its expected records and register values
 from the reference model, which skips long stretches at pedestal exactly. A C++ harness
 built with Verilator drives ``ftrg_top`` at its ports with a strobe in every cycle,
@@ -473,21 +487,21 @@ crash, a time-out or any difference.
 ========== ======================================================== ========== =======
 case       what it covers                                           strobes    time
 ========== ======================================================== ========== =======
-wrap24     R3: an S1 at 0x000100 and an S2 2^24 + 5,000 samples     16,784,660 27.9 s
+wrap24     R3: an S1 at 0x000100 and an S2 2^24 + 5,000 samples     16,784,660 18.4 s
            later give multiplicity 0, while an S1 and an S2 on
            either side of the wrap pair
-ageing23   the fill count at the two toggles of bit 23 after a      8,525,390  15.0 s
+ageing23   the fill count at the two toggles of bit 23 after a      8,525,390  16.0 s
            timestamp write: 1,024 stays 1,024, then drops to 305,
            and ``ring_full`` clears
-stall_s5   S5: ``eb_ready`` low for 16,796,942 samples in           16,841,750 22.2 s
+stall_s5   S5: ``eb_ready`` low for 16,796,942 samples in           16,841,750 20.7 s
            mid-search of a full ring, with S1s written during the
            stall that alias into the drift window, gives a stale
            record with multiplicity 0
 ========== ======================================================== ========== =======
 
-The three cases run side by side in about 45 s with the build. ``--broken NAME`` runs
-them on a copy of the RTL with one fault put back. Each copy fails as below and passes
-the cases not listed.
+The times are those of run 20, in which all three cases passed on the RTL, side by side
+in 35 s with the 12 s build. ``--broken NAME`` runs them on a copy of the RTL with one
+fault put back. Each copy fails as below and passes the cases not listed.
 
 ================ ============================================= ========================================
 copy             change                                        failing cases
@@ -509,11 +523,15 @@ Not covered
   phase, and ``SEARCH_CYCLES`` shows that no search grew.
 * The four-lane configuration is not run, because the bench may not override ``LANES``,
   which ``ftrg_top`` sets to 2. The timing bounds above allow for both.
-* Scan shift is not exercised: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is
-  not checked. ``test_mode`` is raised only for the APB access at the end of the
-  apb_reset run.
+* The testbench does not exercise scan shift: ``scan_en`` and ``scan_in`` are held low
+  and ``scan_out`` is not checked. ``test_mode`` is raised only for the APB access at the
+  end of the apb_reset run. The shift path is covered by the scan shift simulation
+  below.
 * Partial register values from a reset between clock edges (R8) cannot show in
-  zero-delay simulation. The sweep checks the outcome of the transfer only.
+  zero-delay simulation. The sweep checks the outcome of the transfer only, and the
+  reset-domain check (``make check-reset-domains``, in ``make ci`` and ``make signoff``)
+  shows on the synthesized netlist that every path from a register cleared by one reset
+  into the other domain ends on a synchronizer.
 * ``SEARCH_CYCLES`` after held cycles is only checked to be non-zero, except at its
   saturated value.
 
@@ -587,7 +605,10 @@ chain clock  flops  buffers delay cells  inverted  bits checked
 ===== ====== ====== ======= ============ ========= ============
 
 On the final netlist of run 09 (49,804 instances) the check passed in 177 s with the
-same chain lengths, and on that of run 16 (48,738 instances) in 140 s.
+same chain lengths, and on that of run 16 (48,738 instances) in 140 s. ``make signoff``
+runs it on ``build/flow/final.v`` as one of its own checks (``make check-scan-shift``),
+and on the final netlist of run 20 (49,104 instances) it passed in 131 s with the same
+chain lengths.
 
 Self-test
 ~~~~~~~~~
