@@ -27,6 +27,11 @@ sdc = ["flow/ftrg_func.sdc"]
 name = "shift"
 sdc = ["flow/ftrg_shift.sdc"]
 
+# Workload power at the typical corner, 10% below release 1.0's 88.93 mW
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 # Word-aligned registers
 [[allow]]
 what = "unread_input"
