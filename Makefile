@@ -29,7 +29,7 @@ SESSION = flow/settings.tcl flow/common.tcl
   scan_stitch cts cts_shift global_route detail_route eco eco_extract fix fix_extract refix refix_extract fix_report finish route gds views signoff signoff-checks \
   check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
   check-scan-shift-selftest ci-place count clean-flow report-sram-reads compare-builds report-port-margins \
-  report-power report-power-selftest estimate-power
+  report-power report-power-selftest estimate-power report-sram-pins
 
 flow-inputs:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
@@ -220,6 +220,17 @@ report-sram-reads:
 	@sed -n '/^macro /,$$p' $(FLOW_DIR)/logs/report_sram_reads.log
 
 # Worst port slack of each interface, mode and corner, from the last sign-off run
+# Clock arrival of each SRAM against the mean register arrival, and the slack of its input pins, at
+# each corner of the routed database
+report-sram-pins:
+	@for corner in slow typ fast; do \
+	  spef=$(FLOW_DIR)/reports/final_$$corner.spef; [ $$corner = typ ] && spef=$(FLOW_DIR)/reports/final_nominal.spef; \
+	  FTRG_OUT=$(FLOW_DIR) FTRG_REPORT_DB=$(FLOW_DIR)/final.odb FTRG_REPORT_SPEF=$$spef FTRG_REPORT_CORNER=$$corner \
+	    $(OPENROAD) flow/report_sram_pins.tcl > $(FLOW_DIR)/logs/report_sram_pins_$$corner.log 2>&1 || \
+	    { tail -n 5 $(FLOW_DIR)/logs/report_sram_pins_$$corner.log; exit 1; }; \
+	  sed -n '/^corner/,$$p' $(FLOW_DIR)/logs/report_sram_pins_$$corner.log; \
+	done
+
 report-port-margins:
 	$(PYTHON) flow/report_port_margins.py build/signoff/ftrg
 

@@ -322,6 +322,28 @@ are kept apart in synthesis, so each broadcast ends at a few gate enables and te
 pins rather than thousands of multiplexer selects. The ``SCE`` pin of every clock gate
 is ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock is built from an ``sg13g2_buf_16`` at its root. A leaf buffer is an
+``sg13g2_buf_4`` that drives at most eight clock pins within 60 um, because the kit's
+fanout limit of eight holds on clock nets as well. Release 1.0 used ``sg13g2_buf_16``
+leaves, which took about 14 mW of the workload's power in their own switching
+(``runs/21_power_breakdown.rst``).
+
+The SRAM clock pins run ahead of the registers by plan. The tree builder balances every
+macro clock pin to the mean register arrival with a chain of delay buffers, and it takes
+no ``set_clock_latency`` on a pin. The clock-tree stage therefore moves each macro's clock
+pins up that chain, one buffer at a time, while the pin still arrives no more than
+``macro_clock_advance`` (0.9 ns) before the mean register clock at the slow corner, and
+removes the buffers left without a load. The macros' input hold of about 1.0 to 1.1 ns at
+the slow corner on ``DIN`` and ``ADDR`` is then mostly met by the clock-to-output and
+wire delay of the registers that drive them, and each ``DOUT`` reaches its capture
+register earlier by the same time. The write setup at the SRAM inputs gives up that
+time. ``make report-sram-pins`` gives each SRAM's clock arrival, its lead on the mean
+register clock and the worst setup and hold slack of each input pin group at the slow,
+typical and fast corners of the routed database.
+
 Resets
 ------
 
@@ -420,8 +442,9 @@ and the two-port macro 5.26 to 5.57 ns. Of the 7.14 ns period, 0.214 ns of uncer
 about 0.3 ns of derate on the macro path and the capture flop's setup leave 0.75 to
 0.85 ns, so every ``DOUT`` goes straight into a capture register with no logic between.
 Input hold at the slow corner is about 1.0 to 1.1 ns on ``DIN`` and ``ADDR`` at
-realistic clock slews, so each such bit needs about two ``sg13g2_dlygate4sd3_1`` cells:
-about 850 cells and 14,000 um2, placed in the channels.
+realistic clock slews. With the SRAM clocks balanced to the registers, each such bit
+needed about two ``sg13g2_dlygate4sd3_1`` cells, so the SRAM clocks run ahead of the
+registers instead (see Clock tree).
 
 Floorplan
 ---------
