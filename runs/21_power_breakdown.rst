@@ -92,8 +92,8 @@ Trial C was taken: an expected 73.9 mW at sign-off, 15.1 mW below release 1.0.
 The next savings, not taken in 1.1:
 
 - A "search running" enable on the lane, search and reduction gates would close them in
-  about 77% of the cycles. Their subtrees take about 14 mW at release 1.0's sizes, so a
-  saving of several mW is likely at 1.1's leaf sizes. It needs new enables in four RTL
+  about 77% of the cycles. Their subtrees (tree buffers and flops) take 22.9 mW at
+  release 1.0's sizes and 18.2 mW in run 22, so up to about 14 mW could be saved. It needs new enables in four RTL
   units, where the reduction loads ``search_s2`` and ``record_valid`` after the search
   has ended, and a full rerun of the bench, long cases, reset check and mutant draws.
 - The configuration and shadow registers of ``u_regs`` (about 540 flops) load only on a
