@@ -213,23 +213,27 @@ pin is that of the whole port net inside the block, so your driver's delay is ti
 against its real load.
 
 The main view (library ``ftrg_top_CORNER``) gives the late clock to output delay. The
-early view (library ``ftrg_top_CORNER_early``) is an exact copy of it, except that its
-clock to output arcs carry the early delay of the launch path, clock tree included.
-Those were 0.90 to 0.96 of the late delay when the views were first checked.
+early view (library ``ftrg_top_CORNER_early``) is a copy of it, except that its clock to
+output arcs carry the early delay of the launch path, clock tree included (0.903 to
+0.905 of the late delay in run 22). Each clock to output table is anchored at the
+sign-off arrival at the SDC's 10 fF load, early values rounded down and late ones up.
+Where your timer, which drives an input into the lumped pin capacitance, would see an
+input arrive earlier than sign-off does through the routed net (at most 0.71 ps), the
+arc carries that difference, so the views are never optimistic.
 
 The clock tree paths give the mean clock latency from the pin to the block's
 registers, scaled by 0.95 (min) and 1.05 (max). The SRAMs are left out of the mean.
 Every port budget counts from that mean, so you balance the chip's clock to it. The
-values of run 20, the release build:
+values of run 22, the release 1.1 candidate (release 1.0 in parentheses):
 
-======== ======= ===================== =====================
-clock    corner  min_clock_tree_path   max_clock_tree_path
-======== ======= ===================== =====================
-``clk``  slow    2.667 ns              2.948 ns
-``pclk`` slow    0.400 ns              0.442 ns
-``clk``  fast    1.248 ns              1.380 ns
-``pclk`` fast    0.171 ns              0.189 ns
-======== ======= ===================== =====================
+======== ======= ========================= =========================
+clock    corner  min_clock_tree_path       max_clock_tree_path
+======== ======= ========================= =========================
+``clk``  slow    2.908 ns (2.667 ns)       3.214 ns (2.948 ns)
+``pclk`` slow    0.395 ns (0.400 ns)       0.437 ns (0.442 ns)
+``clk``  fast    1.306 ns (1.248 ns)       1.443 ns (1.380 ns)
+``pclk`` fast    0.169 ns (0.171 ns)       0.187 ns (0.189 ns)
+======== ======= ========================= =========================
 
 Reading the models
 ~~~~~~~~~~~~~~~~~~
@@ -271,7 +275,7 @@ item                           what must hold
                                its clock to output arcs, and each of those is earlier
 ``timing CORNER clock driver`` the clock tree paths leave out the sign-off driver of the clock port
 ``timing CORNER paths``        every budgeted port is timed through the views
-``timing CORNER CLASS CLOCK``  every port of the class agrees with sign-off within 20 ps
+``timing CORNER CLASS CLOCK``  every port of the class within 20 ps pessimistic and 0 ps optimistic of sign-off
 ``gds chip layers``            no shape on TopMetal2 or TopVia2
 ``gds macros``                 the six SRAMs are placed with their full layouts
 ``gds under obstructions``     every drawn metal lies under its LEF obstruction
@@ -289,26 +293,31 @@ hold, output setup and output hold, each for ``clk`` and ``pclk``. Inputs held b
 analysis and ``paddr[1:0]`` have no arcs, and ``rst_n`` has no functional budget, so
 they are not compared.
 
-The worst differences in run 20, the release build (model slack minus sign-off slack,
-``make check-views`` in ``make signoff``):
+The comparison allows 0 ps on the optimistic side, where a view would show more slack
+than sign-off, and 20 ps on the pessimistic side. Differences are taken to the 10 fs step
+in which the views give their delays. The worst differences in run 22 (model slack minus
+sign-off slack, ``make check-views``):
 
 ============== ================ ================ ================ ================
 corner         input setup      input hold       output setup     output hold
 ============== ================ ================ ================ ================
-slow           -3.3 ps          +2.5 ps          -14.0 ps         +12.9 ps
-fast           -2.0 ps          +1.5 ps          -5.8 ps          +4.9 ps
+slow           -0.23 ps         -0.15 ps         -0.01 ps         -0.45 ps
+fast           -0.26 ps         -0.13 ps         -0.01 ps         -0.58 ps
 ============== ================ ================ ================ ================
 
-The models give the outputs 5 to 14 ps later than sign-off, on early and late paths
-alike, so output hold in the views is up to 13 ps optimistic. ``--selftest`` shows each
-item failing on a broken copy of the views, among them copies with a single setup,
-hold or clock to output arc moved by 100 ps.
+Release 1.0's views gave the outputs 5 to 14 ps later than sign-off on early and late
+paths alike, because the output load was counted twice, so output hold through them
+was up to 13 ps optimistic; the check of 1.1 fails those views on 7 hold items.
+``--selftest`` shows each item failing on a broken copy of the views, among them copies
+with a single setup, hold or clock to output arc moved by 100 ps and an early view
+15 ps late at an output.
 
 Estimates
 ---------
 
 The SRAM timing comes from the kit's Liberty views of the six macros. The fast-corner
 SRAM views are characterized at -55 C against -40 C for the cells. Power is given at
-the typical corner only (88.93 mW on the workload in run 20) and is an estimate,
+the typical corner only (73.51 mW on the workload in run 22, 88.93 mW in release 1.0)
+and is an estimate,
 because the SRAM power of that figure rests on the kit's typical view alone. LVS treats
 the SRAMs as black boxes.

@@ -98,3 +98,39 @@ Not met or not run
 - The fix and final stages were not compared between two builds of one commit: the ECO
   databases of run 20 and of run 18's build A are equal to the byte, and the fix stages
   of the two ran different scripts.
+
+Release 1.1 candidate
+---------------------
+
+Release 1.1 recovers power and area at 140 MHz in the frozen outline, with the RTL, the
+testbench and every target of 1.0. It is not released yet: its candidate is run 22,
+built at ``c02d9df`` and recorded in ``runs/signoff.csv`` (``runs/22_candidate.rst``).
+The release build is one ``make signoff`` of that commit from a fresh clone into an
+empty folder, then ``signoff run signoff/ftrg.toml --release``.
+
+What changed, and what it saved on the workload at the typical corner:
+
+=============================================== ===================================
+change                                          saving
+=============================================== ===================================
+clock-tree leaf buffers ``sg13g2_buf_4`` in     14.1 mW at the clock-tree stage
+place of ``sg13g2_buf_16``
+SRAM clock pins 0.9 ns ahead of the mean        1.0 mW, 38 tree buffers and 175
+register clock (planned at the slow corner)     delay cells at the clock-tree stage
+Metal5 global-route adjustment 0.10             2 overflows to none
+view generation: clock to output anchored at    output hold through the views no
+the sign-off arrival                            longer 13 ps optimistic
+=============================================== ===================================
+
+The candidate gives 73.51 mW against 88.93 mW (goal at most 80.0 mW), 822,235 um2 of
+cells against 859,770 um2 (52.1% utilization), 1,048 delay and hold cells against 1,528,
+no global-route overflow against 69, setup +0.180 ns and hold +0.033 ns, with SIGNOFF
+PASS (29 checks) and every own check passing.
+
+The next savings, not taken: a search-active enable on the lane, search and reduction
+clock gates (up to about 14 mW, RTL changes in four units) and a gate of its own for the
+configuration registers of ``u_regs`` (about 4 mW at 1.0's sizes).
+
+Still open for 1.1: the release build and ``--release``, two builds of one commit
+compared through the final database, GDS and views, and the ``--seed 3`` mutant draw
+(25 of 30 against 26).

@@ -7,61 +7,82 @@ ring for S1s within the drift window. Each search ends in one 128-bit trigger re
 for the event builder. The block is hardened flat on IHP SG13G2 at 140 MHz with six
 kit SRAMs and is configured over APB3.
 
-![Routed design (run 20, release 1.0): macros dark grey, cells coloured by unit](runs/20_routed.png)
+![Routed design (run 22, release 1.1 candidate): macros dark grey, cells coloured by unit](runs/22_routed.png)
 
 **Release 1.0** is commit `499f4f9`. Its layout is run 20: one uninterrupted `make signoff`
-from a fresh clone of `fcbe3e7` into an empty build folder (3 h 37 min at 8 threads a
-stage), which gives **SIGNOFF PASS** from `signoff run signoff/ftrg.toml` (30 checks:
-timing in both modes at every corner, clock slew, DRC, LVS, antenna, IR drop, the
-electrical limits, the gate-level bench, the die-area goal and the rest) with every own
-check passing, and then **SIGNOFF PASS** from `signoff run signoff/ftrg.toml --release`
-on that build. `499f4f9` adds only run 20's figures in `runs/signoff.csv` to `fcbe3e7`,
-and the later commits change only `runs/`, `doc/` and this README, none of which a stage
-reads. Record: `runs/20_release.rst`; release notes: `doc/release_notes.rst`.
+from a fresh clone of `fcbe3e7` into an empty build folder, which gives **SIGNOFF PASS**
+from `signoff run signoff/ftrg.toml` (30 checks) with every own check passing, and then
+**SIGNOFF PASS** from `signoff run signoff/ftrg.toml --release` on that build. To build it
+again, check out `499f4f9` in a fresh clone and run `make signoff`; its `runs/signoff.csv`
+holds run 20's figures. Record: `runs/20_release.rst`; release notes:
+`doc/release_notes.rst`.
+
+**Release 1.1** recovers power and area at 140 MHz in the same outline, with the RTL and
+the testbench of 1.0. Its candidate is run 22 (built at `c02d9df`): clock-tree leaf buffers
+of `sg13g2_buf_4` in place of `sg13g2_buf_16`, and SRAM clocks brought 0.46 to 0.98 ns
+ahead of the registers, give **73.51 mW** on the workload against 88.93 mW, with
+**SIGNOFF PASS** (29 checks, the new 80.0 mW power goal among them) and every own check
+passing. Its figures are recorded in `runs/signoff.csv`, so `make signoff` on this
+commit compares a build against run 22. The release build itself (one `make signoff` from
+a fresh clone into an empty folder, then `--release`) has not run yet. Records:
+`runs/21_power_breakdown.rst`, `runs/22_candidate.rst`.
 
 ## Targets and results
 
-Every figure is from run 20 (the build of `fcbe3e7`, judged at `499f4f9`) unless its row
-names another run; records are in `runs/`.
+Every figure is from run 22, the release 1.1 candidate (built at `c02d9df`, its figures
+recorded in `runs/signoff.csv`), unless its row names another run; records are in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, routed | 7.14 ns, setup met in both modes at every corner | setup +0.230 ns (func, slow, `scan_out[0]`), +0.271 ns at a register (`u_bank[0]` read to `u_lane[0].u_unit.capture[50]`); +1.337 ns typical, +1.640 ns fast; recovery +0.409 ns | 20 |
-| hold, routed | met in both modes at every corner | +0.163 ns slow, +0.126 ns typical, +0.030 ns fast (the same in shift) | 20 |
-| throughput | 1 sample set per strobe at 100 MS/s | 1.0 sample set per strobe at 100.05 MS/s (bench `test=workload`, in `signoff`) | 20 |
-| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | 20 |
+| core clock, routed | 7.14 ns, setup met in both modes at every corner | setup +0.180 ns (func, slow, `scan_out[0]`), +0.256 ns at a register (`u_regs.read_address[10]` to `u_regs.register_read_data[4]`); +1.374 ns typical, +1.684 ns fast; recovery +1.070 ns | 22 |
+| hold, routed | met in both modes at every corner | +0.163 ns slow, +0.124 ns typical, +0.033 ns fast (the same in shift) | 22 |
+| throughput | 1 sample set per strobe at 100 MS/s | 1.0 sample set per strobe at 100.05 MS/s (bench `test=workload`, in `signoff`) | 22 |
+| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | 22 |
 | size at the first synthesis | about 31,000 logic cells | 30,199 with `LANES` = 2 (38,683 with 4), so `LANES` = 2 | 01 |
-| utilization | 53% routed (52 to 54%) | 53.6% (859,770 um2 of cells and 519,478 um2 of macros over the 2,574,100 um2 core) | 20 |
-| outline | die area at most 2,645,742 um2, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um; goal met | 20 |
-| SRAM read capture | capture register at each SRAM pin | every capture register within 32.1 um of its pin edge and 7.3 um along it; no repeater on any read; read slack +0.271 to +0.992 ns | 20 |
-| global routing | no overflow | 69 overflows, resolved by the detailed route (0 violations) | 20 |
-| repeatability | equal builds | four builds from empty folders byte-equal at every stage to the detailed route, two of them to the ECO | 18, 20 |
-| gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | 20 |
-| long cases | R3 across the 2^24 wrap, ageing at bit 23, S5 stall | 3 of 3 pass on the RTL (35 s) | 20 |
-| static IR drop | 3% per rail | 0.204% VDD, 0.216% VSS at 170 feed points each | 20 |
-| power | recorded | 88.93 mW on the workload, typical corner (estimate: the SRAM models are typical-only) | 20 |
-| DRC, LVS, antenna | no marker, clean | no DRC marker (862 rules; density not checked); LVS clean, SRAMs as black boxes; 0 antenna nets | 20 |
-| clock slew | 150 ps | 95.0 ps at worst (`u_out.eb_record[127]`, typical corner) | 20 |
-| hand-off views | read as the chip does | all 44 items of `make check-views` pass; port slacks through the views within 14.0 ps of sign-off (slow) and 5.8 ps (fast) | 20 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff`); SIGNOFF PASS with `--release` | 20 |
+| utilization | 53% routed (52 to 54%) | 52.1% (822,235 um2 of cells and 519,478 um2 of macros over the 2,574,100 um2 core) | 22 |
+| outline | die area at most 2,645,742 um2, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um; goal met | 22 |
+| SRAM read capture | capture register at each SRAM pin | every capture register within 35.8 um of its pin edge and 6.1 um along it; no repeater on any read; read slack +1.498 to +2.199 ns | 22 |
+| SRAM clocks | ahead of the registers by plan | 0.46 to 0.98 ns before the mean register clock at the slow corner; address and data setup at least +1.638 ns (slow), hold at least +0.104 ns (fast) | 22 |
+| global routing | no overflow | no overflow, in the global route and in the ECO's | 22 |
+| repeatability | equal builds | four builds from empty folders byte-equal at every stage to the detailed route, two of them to the ECO (release 1.0); run 22's clock-tree stage and global route equal to those of two trial builds | 18, 20, 22 |
+| gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | 22 |
+| long cases | R3 across the 2^24 wrap, ageing at bit 23, S5 stall | 3 of 3 pass on the RTL | 22 |
+| static IR drop | 3% per rail | 0.166% VDD, 0.283% VSS at 170 feed points each | 22 |
+| power | at most 80.0 mW (goal of `signoff/ftrg.toml`) | 73.51 mW on the workload, typical corner (release 1.0: 88.93 mW) | 22 |
+| DRC, LVS, antenna | no marker, clean | no DRC marker (862 rules; density not checked); LVS clean, SRAMs as black boxes; 0 antenna nets | 22 |
+| clock slew | 150 ps | 115.3 ps at worst (`u_lane[1].u_unit.two_banks.phase`, typical corner) | 22 |
+| hand-off views | read as the chip does | all 44 items of `make check-views` pass; port slacks through the views within -0.58 ps and 0 ps of sign-off, never optimistic | 22 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` (run 22); release 1.0: SIGNOFF PASS with `--release` (run 20) | 20, 22 |
 
-Worst port slack of each interface in run 20 (ns, `make report-port-margins`; the
-`func` mode, since the 40 ns shift clock leaves over 15 ns of setup slack at every port):
+Release 1.0 against the 1.1 candidate:
+
+| figure | release 1.0 (run 20) | 1.1 candidate (run 22) |
+|---|---|---|
+| power on the workload, typical corner | 88.93 mW | 73.51 mW |
+| clock network (tree buffers and gates) | 37.67 mW | 23.15 mW |
+| cell area | 859,770 um2 (53.6%) | 822,235 um2 (52.1%) |
+| delay and hold cells | 1,528 (23,520 um2) | 1,048 (16,870 um2) |
+| of them in front of SRAM pins | 418 | 110 |
+| global route overflow | 69 | 0 |
+| wire length | 3,600,012 um | 3,381,875 um |
+
+Worst port slack of each interface in run 22 (ns, `make report-port-margins`; the
+`func` mode, since the 40 ns shift clock leaves over 14 ns of setup slack at every port):
 
 | corner | interface | input setup | input hold | output setup | output hold |
 |---|---|---|---|---|---|
-| slow | sample stream | 1.253 | 0.503 | | |
-| slow | event builder | 0.809 | 0.632 | 1.110 | 0.324 |
-| slow | APB | 10.476 | 0.380 | 12.260 | 0.408 |
-| slow | scan | 1.450 | 0.472 | 0.230 | 0.974 |
-| typical | sample stream | 2.171 | 0.328 | | |
-| typical | event builder | 1.337 | 0.380 | 1.602 | 0.157 |
-| typical | APB | 11.475 | 0.222 | 12.551 | 0.237 |
-| typical | scan | 2.306 | 0.278 | 1.552 | 0.588 |
-| fast | sample stream | 2.673 | 0.205 | | |
-| fast | event builder | 1.640 | 0.225 | 1.857 | 0.070 |
-| fast | APB | 11.994 | 0.128 | 12.713 | 0.140 |
-| fast | scan | 2.773 | 0.136 | 2.294 | 0.367 |
+| slow | sample stream | 1.483 | 0.325 |  |  |
+| slow | event builder | 0.833 | 0.562 | 1.268 | 0.381 |
+| slow | APB | 10.551 | 0.386 | 12.269 | 0.407 |
+| slow | scan | 1.686 | 0.427 | 0.180 | 0.691 |
+| typical | sample stream | 2.327 | 0.180 |  |  |
+| typical | event builder | 1.374 | 0.320 | 1.679 | 0.208 |
+| typical | APB | 11.483 | 0.225 | 12.555 | 0.236 |
+| typical | scan | 2.423 | 0.279 | 1.512 | 0.391 |
+| fast | sample stream | 2.810 | 0.078 |  |  |
+| fast | event builder | 1.684 | 0.170 | 1.890 | 0.123 |
+| fast | APB | 11.995 | 0.129 | 12.715 | 0.140 |
+| fast | scan | 2.827 | 0.164 | 2.269 | 0.213 |
 
 Hold at the ports is the same in both modes.
 
@@ -72,11 +93,23 @@ Closed:
 - Release 1.0: one `make signoff` of `fcbe3e7` from an empty build folder on a fresh
   clone, SIGNOFF PASS in `func` and `shift` at every corner with the die-area goal met,
   every own check passing, and SIGNOFF PASS with `--release` (run 20).
+- The 1.1 candidate (run 22): SIGNOFF PASS with the power goal (73.51 mW against at most
+  80.0 mW), every own check passing, fewer delay and hold cells (1,048 against 1,528),
+  utilization 52.1%, no global-route overflow, figures recorded.
+- Power breakdown by group, unit, clock gate, clock branch and SRAM pin group
+  (`make report-power`, run 21), and a clock-tree stage estimate (`make estimate-power`)
+  that gives 88.92 mW on release 1.0's final database against 88.93 mW from sign-off.
+- SRAM clock skew planned in the flow (`macro_clock_advance`, `doc/spec.rst`), with
+  each SRAM's lead and pin slack at every corner from `make report-sram-pins`.
+- Hand-off views: the early and late views give the outputs at the sign-off arrival;
+  `make check-views` allows 0 ps on the optimistic side and 20 ps on the pessimistic
+  side, and its self-test includes an early view 15 ps late.
 - Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`), review table (`doc/design_review.rst`),
-  verification plan (`doc/verification.rst`), release notes (`doc/release_notes.rst`).
+  integration notes (`doc/integration.rst`), review table (`doc/design_review.rst`, with
+  the release 1.1 plan rows P1 to P5), verification plan (`doc/verification.rst`), release
+  notes (`doc/release_notes.rst`).
 - Bit-exact reference model, case generator and generated cases; the RTL, frozen at
-  `ddd22cf` with `LANES` = 2.
+  `ddd22cf` with `LANES` = 2; the testbench as released with 1.0 (`signoff lock` passes).
 - Self-checking testbench (`tb/ftrg_tb.sv`): twelve runs, passing on the RTL and on the
   synthesized and final netlists; coverage and the default and `--seed 2` mutant bars.
 - Long cases (`tb/long/`, `make long-cases`, in CI): the literal R3 case, ageing at a
@@ -84,34 +117,22 @@ Closed:
   broken copy of the RTL.
 - Own checks, each seen to fail on a bad input: the floorplan and scan target check
   (with the SRAM capture rule), the scan shift through every chain, the four-state reset
-  simulation, the reset-domain check, the long cases and the view checks.
-- SRAM read capture: the floorplan holds every capture register across from its read
-  pin, and the floorplan check fails one that lies more than 38.9 um away (runs 16 and
-  17 fail it, runs 18 to 20 pass).
-- Repeatability: every stage runs at 8 threads (`flow/settings.tcl`); four builds from
-  empty folders gave byte-equal databases at every stage to the detailed route, and two
-  of them to the ECO (runs 18 and 20).
-- The fix stage times its own result at each corner and mode on routes extracted after
-  its reroute, repairs hold with delay cells and gives a register clock pin on a long
-  trunk net a leaf buffer; a second pass follows the first.
-- Hand-off views: GDS (no TopMetal2), LEF, slow and fast Liberty with on-chip variation
-  and an early view for output hold, SPEF, netlist and SDC of both modes, checked by
-  `make check-views` against the sign-off run.
+  simulation, the reset-domain check, the long cases, the view checks and the power
+  breakdown.
 
 Open:
 
+- Release 1.1 itself: one `make signoff` of the candidate's commit from a fresh clone
+  into an empty folder, `signoff run --release` on it, and a second build of that commit
+  compared with it through the final database, GDS and views. No run has compared
+  `final.odb` between two builds of one commit yet.
 - The `--seed 3` mutant draw, an extra draw beside the default one that `signoff` judges
-  (the `--seed 2` draw passes),
-  reaches 25 of 30 against the bar of 26 (`signoff/pending`); its five survivors and why
-  no port shows them are in `doc/verification.rst`.
-- The ECO and fix stages were compared between two builds only up to the ECO: the fix
-  stages of runs 18 and 20 ran different scripts.
-- Global route leaves 69 overflows in the west column near the sample pins and in the
-  east column beside the event-builder pins; the detailed route detours nets there and
-  the ECO repairs the timing they cost.
-- `u_bank[0]`'s SRAM clock arrives after the ring's registers, so its data and address
-  pins need delay cells for hold at the fast corner (part of the 209 hold cells of the
-  first fix pass).
+  (the `--seed 2` draw passes), reaches 25 of 30 against the bar of 26 (`signoff/pending`);
+  its five survivors and why no port shows them are in `doc/verification.rst`.
+- The lane, search and reduction clock gates open on the `ready_q` stall enables, so they
+  stay open on the workload although a search runs in about 23% of the cycles. A
+  search-active enable could save up to about 14 mW (run 21); it needs RTL changes.
+- Utilization is 52.1%, near the bottom of the 52 to 54% band.
 - The clock-tree stage reads the SDC again after the tree before any parasitics, so its
   hold repair counts the port budgets from a reference pin picked on unwired clock
   arrivals; the ECO decides the final buffers.
@@ -133,6 +154,8 @@ the flow's platform files in `$FLOW_HOME`.
 | `make long-cases` | the three cases of 2^23 to 2^24 strobes on the RTL with Verilator (`tb/long/`) |
 | `make check-views` | reads the hand-off views as the chip does and compares their port timing with the last sign-off run (`check-views-selftest` shows each item failing on a broken copy) |
 | `make report-sram-reads`, `make report-port-margins` | read-path slack and distance of each SRAM; worst port slack of each interface, mode and corner from the last sign-off run |
+| `make report-sram-pins` | each SRAM's clock arrival against the mean register clock and the worst slack of its input pins, at the slow, typical and fast corners |
+| `make report-power`, `make estimate-power` | power by group, unit, clock gate, clock branch and SRAM pin group from the last sign-off run (`report-power-selftest` shows it failing on bad inputs); workload power of a stage database with an earlier run's activity |
 | `make compare-builds OTHER_FLOW_DIR=DIR` | compares two build folders stage by stage (database checksums and figures) |
 | `make check-scan-shift` | shifts a pattern through every scan chain of the final netlist (`check-scan-shift-selftest` shows it failing on broken copies) |
 | `make count` | logic cells of the first synthesis for both `LANES` values |
