@@ -28,6 +28,10 @@ four-state reset, the three long cases and the view checks with their new band
 (``VIEWS PASS``, 44 items; every port slack through the views within
 -0.58 ps and 0 ps of sign-off).
 
+On the same views, ``make check-views-selftest`` failed each of its 12 broken copies as it
+must (``SELFTEST PASS``), and ``make report-power-selftest`` failed its 3 bad inputs.
+``signoff lock`` passes: ``tb/`` is that of release 1.0.
+
 Release 1.0 against the candidate
 ---------------------------------
 
