@@ -29,7 +29,7 @@ SESSION = flow/settings.tcl flow/common.tcl
   scan_stitch cts cts_shift global_route detail_route eco eco_extract fix fix_extract refix refix_extract fix_report finish route gds views signoff signoff-checks \
   check-floorplan check-floorplan-placed check-floorplan-routed check-scan-shift \
   check-scan-shift-selftest ci-place count clean-flow report-sram-reads compare-builds report-port-margins \
-  report-power report-power-selftest estimate-power report-sram-pins
+  report-power report-power-selftest estimate-power report-sram-pins compare-builds-selftest
 
 flow-inputs:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
@@ -255,8 +255,13 @@ estimate-power:
 	  $(OPENROAD) flow/estimate_power.tcl
 
 # Two builds stage by stage
+# Two builds stage by stage; COMPARE_ARGS may add --through views and --figures REPORT_A REPORT_B
+COMPARE_ARGS ?=
 compare-builds:
-	$(PYTHON) flow/compare_builds.py $(FLOW_DIR) $(OTHER_FLOW_DIR)
+	$(PYTHON) flow/compare_builds.py $(FLOW_DIR) $(OTHER_FLOW_DIR) $(COMPARE_ARGS)
+
+compare-builds-selftest:
+	$(PYTHON) flow/compare_builds.py --selftest
 
 # Shift a pattern through every scan chain of the routed netlist
 check-scan-shift:
