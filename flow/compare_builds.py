@@ -2,9 +2,10 @@
 # Stage-by-stage comparison of two builds
 #
 # Each stage's outputs are compared by SHA-256 and its log by the figures below. The hand-off
-# views are compared file by file; a SPEF's *DATE line (the time that it was written) is the one
-# line set aside. --through STAGE fails unless every stage up to STAGE was built in both folders,
-# and --figures compares the figures of two signoff report.json files, run times set aside.
+# views are compared file by file; a SPEF's *DATE line and a GDS's BGNLIB and BGNSTR dates (the
+# times that they were written) are set aside. --through STAGE fails unless every stage up to STAGE
+# was built in both folders, and --figures compares the figures of two signoff report.json files,
+# run times set aside.
 
 import argparse
 import hashlib
@@ -58,11 +59,40 @@ PATTERNS = {
 
 # A SPEF header line that holds the time of writing
 DATE_LINE = re.compile(rb"^\*DATE ")
+# GDS records whose 24 data bytes are the times of writing: BGNLIB and BGNSTR
+GDS_TIMED = (0x01, 0x05)
+
+
+def gds_digest(path, hasher):
+    # Hash every record, with the times of writing of the library and of each structure set to zero
+    data = bytearray(path.read_bytes())
+    offset = 0
+    while offset < len(data):
+        if offset + 4 > len(data):
+            raise ValueError(f"{path}: record header cut short at byte {offset}")
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        if length < 4:
+            if length == 0 and not any(data[offset:]):
+                break  # padding after ENDLIB
+            raise ValueError(f"{path}: record of length {length} at byte {offset}")
+        if data[offset + 2] in GDS_TIMED and length == 28:
+            data[offset + 4:offset + 28] = bytes(24)
+        if data[offset + 2] == 0x04:  # ENDLIB
+            offset += length
+            break
+        offset += length
+    else:
+        raise ValueError(f"{path}: no ENDLIB record")
+    if any(data[offset:]):
+        raise ValueError(f"{path}: data after ENDLIB")
+    hasher.update(bytes(data))
 
 
 def digest(path):
     hasher = hashlib.sha256()
-    if path.suffix == ".spef":
+    if path.suffix == ".gds":
+        gds_digest(path, hasher)
+    elif path.suffix == ".spef":
         with open(path, "rb") as handle:
             for line in handle:
                 if not DATE_LINE.match(line):
@@ -104,8 +134,13 @@ def compare_stages(builds, through):
             print(f"FAIL {stage:14s} no log {absent[0]}")
             differing.append(stage)
             continue
+        try:
+            sums = [[digest(build / output) for output in outputs] for build in builds]
+        except ValueError as error:
+            print(f"FAIL {stage:14s} {error}")
+            differing.append(stage)
+            continue
         compared.append(stage)
-        sums = [[digest(build / output) for output in outputs] for build in builds]
         values = [{f"{log.stem}.{key}" if len(log_names) > 1 else key: value
                    for log in pair for key, value in figures(log).items()} for pair in logs]
         same = sums[0] == sums[1] and values[0] == values[1]
@@ -152,6 +187,27 @@ def compare_figures(reports):
     return True
 
 
+def gds_record(kind, data_type, payload=b""):
+    return (len(payload) + 4).to_bytes(2, "big") + bytes([kind, data_type]) + payload
+
+
+def small_gds(stamp, structure="ftrg_top"):
+    # A library with one empty structure; stamp sets the times of writing
+    times = b"".join(value.to_bytes(2, "big") for value in [2026, 12, 27, 6, stamp % 60, stamp % 59] * 2)
+    name = structure.encode()
+    name += b"\0" * (len(name) % 2)
+    return b"".join([
+        gds_record(0x00, 0x02, (600).to_bytes(2, "big")),
+        gds_record(0x01, 0x02, times),
+        gds_record(0x02, 0x06, b"LIB\0"),
+        gds_record(0x03, 0x05, bytes(16)),
+        gds_record(0x05, 0x02, times),
+        gds_record(0x06, 0x06, name),
+        gds_record(0x07, 0x00),
+        gds_record(0x04, 0x00),
+    ])
+
+
 def selftest():
     # Two small synthetic builds: equal, then broken one way at a time; every broken case must fail
     script = Path(__file__).resolve()
@@ -166,6 +222,8 @@ def selftest():
                     path = folder / output
                     if path.suffix == ".spef":
                         path.write_text(f'*SPEF "ieee 1481-1999"\n*DATE "{folder.name}"\n*D_NET n1 0.1\n')
+                    elif path.suffix == ".gds":
+                        path.write_bytes(small_gds(len(folder.name)))
                     else:
                         path.write_text(f"{output}\n")
                 for name in log_names:
@@ -182,7 +240,7 @@ def selftest():
         base_a, base_b = work / "a", work / "bb"
         make(base_a)
         make(base_b)
-        cases.append(("equal builds, SPEF dates differ", run(base_a, base_b, "--through", "views",
+        cases.append(("equal builds, SPEF and GDS dates differ", run(base_a, base_b, "--through", "views",
                       "--figures", str(base_a / "report.json"), str(base_b / "report.json")) == 0))
 
         def broken(label, change, *extra):
@@ -196,7 +254,10 @@ def selftest():
                "--through", "views")
         broken("a SPEF differs below its date", lambda f: (f / "views/ftrg_top_slow.spef").write_text(
             '*SPEF "ieee 1481-1999"\n*DATE "x"\n*D_NET n1 0.2\n'), "--through", "views")
-        broken("the GDS differs", lambda f: (f / "final.gds").write_bytes(b"\0"), "--through", "views")
+        broken("the GDS differs", lambda f: (f / "final.gds").write_bytes(small_gds(2, "ftrg_tap")),
+               "--through", "views")
+        broken("a view's GDS is cut short", lambda f: (f / "views/ftrg_top.gds").write_bytes(small_gds(2)[:-2]),
+               "--through", "views")
         broken("final.odb differs", lambda f: (f / "final.odb").write_text("y\n"), "--through", "views")
         broken("a view is missing in one build", lambda f: (f / "views/ftrg_top.lef").unlink(), "--through", "views")
         broken("a log figure differs", lambda f: (f / "logs/refix.log").write_text("Total wire length = 101 um\n"),

@@ -156,7 +156,7 @@ the flow's platform files in `$FLOW_HOME`.
 | `make report-sram-reads`, `make report-port-margins` | read-path slack and distance of each SRAM; worst port slack of each interface, mode and corner from the last sign-off run |
 | `make report-sram-pins` | each SRAM's clock arrival against the mean register clock and the worst slack of its input pins, at the slow, typical and fast corners |
 | `make report-power`, `make estimate-power` | power by group, unit, clock gate, clock branch and SRAM pin group from the last sign-off run (`report-power-selftest` shows it failing on bad inputs); workload power of a stage database with an earlier run's activity |
-| `make compare-builds OTHER_FLOW_DIR=DIR` | compares two build folders stage by stage (database, GDS and view checksums and log figures); `COMPARE_ARGS="--through views --figures A.json B.json"` also fails on a stage missing from both and compares the sign-off figures; `make compare-builds-selftest` shows it failing on 9 broken cases |
+| `make compare-builds OTHER_FLOW_DIR=DIR` | compares two build folders stage by stage (database, GDS and view checksums and log figures); `COMPARE_ARGS="--through views --figures A.json B.json"` also fails on a stage missing from both and compares the sign-off figures; `make compare-builds-selftest` shows it failing on 10 broken cases |
 | `make check-scan-shift` | shifts a pattern through every scan chain of the final netlist (`check-scan-shift-selftest` shows it failing on broken copies) |
 | `make count` | logic cells of the first synthesis for both `LANES` values |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
