@@ -282,7 +282,8 @@ against the requirements and release 1.0 before work began.
      - The candidate build is recorded with ``signoff run --record`` and
        ``runs/signoff.csv`` is committed first. The release build is then made from a
        fresh clone of that commit.
-     - the release procedure in ``doc/release_notes.rst``
+     - run 23: ``make signoff`` of the release commit passes the ``record`` check
+       against run 22's recorded figures (``runs/23_release.rst``)
    * - P4
      - A one-sided view comparison lets a view ship that is pessimistic by a doubled
        latency, or optimistic on output hold by the view's own offset.

@@ -224,7 +224,8 @@ arc carries that difference, so the views are never optimistic.
 The clock tree paths give the mean clock latency from the pin to the block's
 registers, scaled by 0.95 (min) and 1.05 (max). The SRAMs are left out of the mean.
 Every port budget counts from that mean, so you balance the chip's clock to it. The
-values of run 22, the release 1.1 candidate (release 1.0 in parentheses):
+values of release 1.1 (run 23, whose views are byte-equal to run 22's; release 1.0 in
+parentheses):
 
 ======== ======= ========================= =========================
 clock    corner  min_clock_tree_path       max_clock_tree_path
@@ -295,7 +296,7 @@ they are not compared.
 
 The comparison allows 0 ps on the optimistic side, where a view would show more slack
 than sign-off, and 20 ps on the pessimistic side. Differences are taken to the 10 fs step
-in which the views give their delays. The worst differences in run 22 (model slack minus
+in which the views give their delays. The worst differences in run 23 (model slack minus
 sign-off slack, ``make check-views``):
 
 ============== ================ ================ ================ ================
@@ -317,7 +318,7 @@ Estimates
 
 The SRAM timing comes from the kit's Liberty views of the six macros. The fast-corner
 SRAM views are characterized at -55 C against -40 C for the cells. Power is given at
-the typical corner only (73.51 mW on the workload in run 22, 88.93 mW in release 1.0)
+the typical corner only (73.51 mW on the workload in release 1.1, run 23, and 88.93 mW in release 1.0)
 and is an estimate,
 because the SRAM power of that figure rests on the kit's typical view alone. LVS treats
 the SRAMs as black boxes.

@@ -1,5 +1,124 @@
-Filefish-TRG release 1.0
-========================
+Filefish-TRG release notes
+==========================
+
+Two releases of ``ftrg_top``, the S1/S2 pairing trigger core, hardened flat on IHP
+SG13G2 at 140 MHz with six kit SRAMs inside the outline fixed at RTL freeze (die
+1,285.92 um by 2,057.47 um). Release 1.1 is the current one. How to place, feed and time
+the block is given in the integration notes (``doc/integration.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power and area at 140 MHz in the same outline, with the RTL, the
+testbench and every target of release 1.0. Every figure below comes from run 23: one
+``make signoff`` from a fresh clone of ``d1c04a2`` into an empty build folder, then
+``signoff run signoff/ftrg.toml --release`` on that build (``runs/23_release.rst``). The
+figures that ``make signoff`` compares with (``runs/signoff.csv``) were recorded from run
+22, the candidate (``runs/22_candidate.rst``), whose stage inputs are those of
+``d1c04a2``; run 23 reproduces them exactly.
+
+What changed
+~~~~~~~~~~~~
+
+Each change was decided from the power breakdown of release 1.0 (run 21,
+``runs/21_power_breakdown.rst``) and judged at the clock-tree stage with
+``make estimate-power`` before the full build. Savings are on the workload at the
+typical corner.
+
+=============================================== ===================================
+change                                          effect
+=============================================== ===================================
+clock-tree leaf buffers ``sg13g2_buf_4`` in     14.1 mW at the clock-tree stage;
+place of ``sg13g2_buf_16``                      870 fewer ``sg13g2_buf_16`` cells
+SRAM clock pins moved up their balancing        1.0 mW, 38 tree buffers and 175
+chains to arrive ahead of the mean register     delay cells at the clock-tree stage;
+clock (0.9 ns planned at the slow corner)       SRAM read slack +1.498 ns at worst
+Metal5 global-route adjustment 0.10             global-route overflow 69 to none
+views: each clock-to-output table anchored at   output hold through the views no
+the sign-off arrival                            longer up to 14 ps optimistic
+``make check-views``: hold band 0 ps            a view that is optimistic on hold
+optimistic, 20 ps pessimistic                   fails
+power goal ``power_mw`` at most 80.0 mW in      ``signoff`` fails a power miss
+``signoff/ftrg.toml``
+=============================================== ===================================
+
+The RTL, the constraints and ``tb/`` are those of release 1.0 (``signoff lock`` passes).
+
+Results
+~~~~~~~
+
+=================================== ========================= =========================
+figure                              release 1.0 (run 20)      release 1.1 (run 23)
+=================================== ========================= =========================
+sign-off                            SIGNOFF PASS, 30 checks;  SIGNOFF PASS, 30 checks;
+                                    also with ``--release``   also with ``--release``
+power on the workload, typical      88.93 mW                  73.51 mW (goal 80.0)
+clock network (tree and gates)      37.67 mW                  23.15 mW
+cell area                           859,770 um2               822,235 um2
+utilization                         53.6%                     52.1%
+delay and hold cells                1,528 (23,520 um2)        1,048 (16,870 um2)
+of them in front of SRAM pins       418                       110
+global route overflow               69                        0
+wire length                         3,600,012 um              3,381,875 um
+setup, func, slow                   +0.230 ns                 +0.180 ns (``scan_out[0]``)
+setup, typical and fast             +1.337 ns, +1.640 ns      +1.374 ns, +1.684 ns
+hold, slow, typical, fast           +0.163, +0.126, +0.030 ns +0.163, +0.124, +0.033 ns
+recovery, func, slow                +0.409 ns                 +1.070 ns
+SRAM read slack, slow               +0.271 to +0.992 ns       +1.498 to +2.199 ns
+clock slew                          95.0 ps                   115.3 ps (limit 150)
+static IR drop, VDD and VSS         0.204%, 0.216%            0.166%, 0.283%
+DRC, LVS, antenna                   0 markers, clean, 0 nets  0 markers, clean, 0 nets
+throughput, full-ring search        1.0 set per strobe at     the same
+                                    100.05 MS/s; 512 cycles
+                                    with 2 lanes
+=================================== ========================= =========================
+
+The own checks all pass: floorplan and scan targets with the SRAM capture rule, scan
+shift through the 8 chains, reset domains, four-state reset, the three long cases and the
+view checks (44 items, every port slack through the views within -0.58 ps and 0 ps of
+sign-off).
+
+Repeatability
+~~~~~~~~~~~~~
+
+A second build of ``d1c04a2`` from its own fresh clone into an empty folder (run 23, build
+B, built beside the release build) and run 22's build are equal to the release build at
+every stage: the databases from synthesis to ``final.odb``, the DEF, the netlist, the GDS
+and all eleven hand-off views, byte for byte (the SPEFs apart from their ``*DATE`` line),
+and the figures in every stage log (``make compare-builds`` with ``--through views``).
+The sign-off figures of run 23 and run 22 are equal (96 figures; the simulation's run
+time set aside).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Utilization is 52.1%, near the bottom of the 52 to 54% band.
+- The fix stage gives ``u_bank[0]``'s SRAM clock pin a leaf buffer, so that bank leads
+  the registers by 0.46 ns at the slow corner rather than the planned 0.75 ns; its
+  address and data pins keep +0.104 ns of hold at the fast corner.
+- The lane, search and reduction clock gates open on the ``ready_q`` stall enables, so
+  they stay open on the workload although a search runs in about 23% of its cycles.
+- About 680 delay cells remain on flop-to-flop paths, scan data pins among them.
+- Power is given at the typical corner only, and is an estimate: the SRAM power rests on
+  the kit's typical view alone, and the activity comes from a run without cell delays.
+- LVS treats the SRAMs as black boxes. DRC density was not checked, and the kit's extra
+  rules are not run by ``signoff`` on a release of over 10,000 cells.
+- The fast-corner SRAM views are characterized at -55 C against -40 C for the cells.
+- No typical-corner view and no shift-mode timing model are delivered.
+
+Not met or not run
+~~~~~~~~~~~~~~~~~~
+
+- The ``--seed 3`` mutant draw, an extra draw beside the default one that ``signoff``
+  judges (the ``--seed 2`` draw passes), catches 25 of 30 against the bar of 26
+  (``signoff/pending``); the RTL and testbench are unchanged from 1.0, so are its
+  survivors.
+- Next savings, not taken: a search-active enable on the lane, search and reduction
+  clock gates (up to about 14 mW, RTL changes in four units, review row P1) and a gate of
+  its own for the configuration registers of ``u_regs`` (about 4 mW at 1.0's sizes).
+
+Release 1.0
+-----------
 
 Release 1.0 delivers ``ftrg_top``, the S1/S2 pairing trigger core, hardened flat on
 IHP SG13G2 at 140 MHz with six kit SRAMs, inside the outline fixed at RTL freeze (die
@@ -10,7 +129,7 @@ signoff/ftrg.toml --record`` and ``signoff run signoff/ftrg.toml --release`` on 
 integration notes (``doc/integration.rst``).
 
 Delivered
----------
+~~~~~~~~~
 
 =============================== ============================================================
 item                            content
@@ -31,7 +150,7 @@ documents                       specification, interface, integration notes, rev
 The views are built, not committed: ``make views`` writes them from the committed files.
 
 Results
--------
+~~~~~~~
 
 =================================== ===================================================
 figure                              run 20
@@ -57,7 +176,7 @@ section. Stages up to the ECO gave the same databases, byte for byte, as the bui
 run 18.
 
 View checks
------------
+~~~~~~~~~~~
 
 ``make check-views`` reads the views as the chip does: LEF pins, edges, layers,
 outline, supply pins and obstructions, the Liberty ports, clocks and arcs at both
@@ -71,7 +190,7 @@ On run 20 all 44 items pass. Port slacks through the views agree with sign-off w
 much later than sign-off.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - Global routing leaves 69 overflows in the west column near the sample pins and
   in the east column beside the event-builder pins. The detailed route resolves them
@@ -89,7 +208,7 @@ Known limitations
   alike, so output hold read through them is that much optimistic.
 
 Not met or not run
-------------------
+~~~~~~~~~~~~~~~~~~
 
 - The ``--seed 3`` mutant draw, an extra draw beside the default one that ``signoff`` judges
   (the ``--seed 2`` draw passes),
@@ -98,39 +217,3 @@ Not met or not run
 - The fix and final stages were not compared between two builds of one commit: the ECO
   databases of run 20 and of run 18's build A are equal to the byte, and the fix stages
   of the two ran different scripts.
-
-Release 1.1 candidate
----------------------
-
-Release 1.1 recovers power and area at 140 MHz in the frozen outline, with the RTL, the
-testbench and every target of 1.0. It is not released yet: its candidate is run 22,
-built at ``c02d9df`` and recorded in ``runs/signoff.csv`` (``runs/22_candidate.rst``).
-The release build is one ``make signoff`` of that commit from a fresh clone into an
-empty folder, then ``signoff run signoff/ftrg.toml --release``.
-
-What changed, and what it saved on the workload at the typical corner:
-
-=============================================== ===================================
-change                                          saving
-=============================================== ===================================
-clock-tree leaf buffers ``sg13g2_buf_4`` in     14.1 mW at the clock-tree stage
-place of ``sg13g2_buf_16``
-SRAM clock pins 0.9 ns ahead of the mean        1.0 mW, 38 tree buffers and 175
-register clock (planned at the slow corner)     delay cells at the clock-tree stage
-Metal5 global-route adjustment 0.10             2 overflows to none
-view generation: clock to output anchored at    output hold through the views no
-the sign-off arrival                            longer 13 ps optimistic
-=============================================== ===================================
-
-The candidate gives 73.51 mW against 88.93 mW (goal at most 80.0 mW), 822,235 um2 of
-cells against 859,770 um2 (52.1% utilization), 1,048 delay and hold cells against 1,528,
-no global-route overflow against 69, setup +0.180 ns and hold +0.033 ns, with SIGNOFF
-PASS (29 checks) and every own check passing.
-
-The next savings, not taken: a search-active enable on the lane, search and reduction
-clock gates (up to about 14 mW, RTL changes in four units) and a gate of its own for the
-configuration registers of ``u_regs`` (about 4 mW at 1.0's sizes).
-
-Still open for 1.1: the release build and ``--release``, two builds of one commit
-compared through the final database, GDS and views, and the ``--seed 3`` mutant draw
-(25 of 30 against 26).

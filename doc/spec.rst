@@ -551,13 +551,13 @@ sample sets per strobe          1.0 (``SAMPLES`` over the strobes driven)       
 sample rate                     100.05 MS/s                                      100 MS/s
 full-ring search                512 cycles with 2 lanes (1,024 lane cycles)      512, 2
 power on the workload           73.51 mW, typical corner, from the run's         at most
-                                activity, in run 22 (88.93 mW in run 20; an      80.0 mW
+                                activity, in run 23 (88.93 mW in run 20; an      80.0 mW
                                 estimate: the SRAM power rests on the kit's
                                 typical view alone)
 =============================== ================================================ ===========
 
 The same run passes on the synthesized and on the final netlist with cell delays
-(``gatesim`` in ``signoff``). Of run 22's power, 23.1 mW is in the clock network
+(``gatesim`` in ``signoff``). Of run 23's power (equal to run 22's), 23.1 mW is in the clock network
 (37.7 mW in run 20), 37.4 mW in the flops and 4.4 mW in the six SRAMs; leakage is
 0.012 mW. The saving comes from the clock tree's leaf buffers and the SRAM clock advance
 (see Clock tree), with the RTL of release 1.0.

@@ -24,9 +24,10 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 15   fix stage, sign-off to LVS   4ae5898    -0.007    -0.007    +0.025    0        0     854,136 um2 cells, 53.4%; one SRAM read path missed by 7 ps
 16   fix stage, full sign-off     f8eaeb4    +0.082    0.000     +0.020    0        0     854,310 um2 cells, 53.4%; SIGNOFF PASS
 17   two builds, global route     030bd2e    -1.040    -18.996   -0.639    17       n/a   builds equal to global route; capture registers drawn along their strips
-18   two fix passes, sign-off     4eaba73    +0.230     0.000     +0.031     69       0     859,706 um2 cells, 53.6%; SIGNOFF FAIL on clock slew (152.7 ps) and record; stages to detailed route equal in 3 builds
+18   two fix passes, sign-off     4eaba73    +0.230    0.000     +0.031    69       0     859,706 um2 cells, 53.6%; SIGNOFF FAIL on clock slew (152.7 ps) and record; stages to detailed route equal in 3 builds
 19   refix rerun, full sign-off   c12f447    +0.230    0.000     +0.031    69       0     859,777 um2 cells, 53.6%; SIGNOFF PASS, 30 checks; clock slew 102.5 ps
 20   release build, --release     fcbe3e7    +0.230    0.000     +0.030    69       0     859,770 um2 cells, 53.6%; one make signoff from an empty folder; SIGNOFF PASS, also with --release
 21   power breakdown, CTS trials  dc1b4f7    n/a       n/a       n/a       2        n/a   release 1.0: 88.93 mW, 37.6 mW in buf_16 tree cells; trial C 72.36 mW at the clock-tree stage
 22   1.1 candidate, --record      c02d9df    +0.180    0.000     +0.033    0        0     822,235 um2 cells, 52.1%; 73.51 mW; SIGNOFF PASS, 29 checks, figures recorded
+23   release build, --release     d1c04a2    +0.180    0.000     +0.033    0        0     822,235 um2 cells, 52.1%; 73.51 mW; SIGNOFF PASS, also with --release; two builds equal through the views
 ==== ============================ ========== ========= ========= ========= ======== ===== ============

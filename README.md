@@ -7,56 +7,61 @@ ring for S1s within the drift window. Each search ends in one 128-bit trigger re
 for the event builder. The block is hardened flat on IHP SG13G2 at 140 MHz with six
 kit SRAMs and is configured over APB3.
 
-![Routed design (run 22, release 1.1 candidate): macros dark grey, cells coloured by unit](runs/22_routed.png)
+![Routed design (run 23, release 1.1): macros dark grey, cells coloured by unit](runs/23_routed.png)
 
-**Release 1.0** is commit `499f4f9`. Its layout is run 20: one uninterrupted `make signoff`
-from a fresh clone of `fcbe3e7` into an empty build folder, which gives **SIGNOFF PASS**
-from `signoff run signoff/ftrg.toml` (30 checks) with every own check passing, and then
-**SIGNOFF PASS** from `signoff run signoff/ftrg.toml --release` on that build. To build it
-again, check out `499f4f9` in a fresh clone and run `make signoff`; its `runs/signoff.csv`
-holds run 20's figures. Record: `runs/20_release.rst`; release notes:
-`doc/release_notes.rst`.
+**Release 1.1** (tag `v1.1`) recovers power and area at 140 MHz in the same outline,
+with the RTL, the constraints and the testbench of release 1.0. Its layout is run 23: one
+uninterrupted `make signoff` from a fresh clone of `d1c04a2` into an empty build folder,
+which gives **SIGNOFF PASS** from `signoff run signoff/ftrg.toml` (30 checks, the 80.0 mW
+power goal among them) with every own check passing, and then **SIGNOFF PASS** from
+`signoff run signoff/ftrg.toml --release` on that build. Clock-tree leaf buffers of
+`sg13g2_buf_4` in place of `sg13g2_buf_16`, and SRAM clocks brought 0.46 to 0.98 ns ahead
+of the registers, give **73.51 mW** on the workload against 88.93 mW. A second build of
+the same commit and run 22's build are equal to it at every stage through `final.odb`, the
+GDS and the hand-off views. To build it again, check out `v1.1` (or `d1c04a2`) in a fresh
+clone and run `make signoff`; `runs/signoff.csv` holds the figures that it must give.
+Records: `runs/21_power_breakdown.rst`, `runs/22_candidate.rst`, `runs/23_release.rst`;
+release notes: `doc/release_notes.rst`.
 
-**Release 1.1** recovers power and area at 140 MHz in the same outline, with the RTL and
-the testbench of 1.0. Its candidate is run 22 (built at `c02d9df`): clock-tree leaf buffers
-of `sg13g2_buf_4` in place of `sg13g2_buf_16`, and SRAM clocks brought 0.46 to 0.98 ns
-ahead of the registers, give **73.51 mW** on the workload against 88.93 mW, with
-**SIGNOFF PASS** (29 checks, the new 80.0 mW power goal among them) and every own check
-passing. Its figures are recorded in `runs/signoff.csv`, so `make signoff` on this
-commit compares a build against run 22. The release build itself (one `make signoff` from
-a fresh clone into an empty folder, then `--release`) has not run yet. Records:
-`runs/21_power_breakdown.rst`, `runs/22_candidate.rst`.
+**Release 1.0** is commit `499f4f9` (tag `v1.0`). Its layout is run 20: one uninterrupted
+`make signoff` from a fresh clone of `fcbe3e7` into an empty build folder, which gives
+**SIGNOFF PASS** (30 checks) with every own check passing, and then **SIGNOFF PASS** with
+`--release`. To build it again, check out `499f4f9` in a fresh clone and run `make
+signoff`; its `runs/signoff.csv` holds run 20's figures. Record: `runs/20_release.rst`.
 
 ## Targets and results
 
-Every figure is from run 22, the release 1.1 candidate (built at `c02d9df`, its figures
-recorded in `runs/signoff.csv`), unless its row names another run; records are in `runs/`.
+Every figure is from run 23, the release 1.1 build of `d1c04a2`, unless its row names
+another run; records are in `runs/`. Run 23's `final.odb` and sign-off figures are equal
+to those of run 22, the candidate (same stage inputs, built at `c02d9df`), so rows marked
+22 come from reports run on run 22's build, which is the same database. The README's
+figures are those of commit `d1c04a2`'s build; later commits change no stage input.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, routed | 7.14 ns, setup met in both modes at every corner | setup +0.180 ns (func, slow, `scan_out[0]`), +0.256 ns at a register (`u_regs.read_address[10]` to `u_regs.register_read_data[4]`); +1.374 ns typical, +1.684 ns fast; recovery +1.070 ns | 22 |
-| hold, routed | met in both modes at every corner | +0.163 ns slow, +0.124 ns typical, +0.033 ns fast (the same in shift) | 22 |
-| throughput | 1 sample set per strobe at 100 MS/s | 1.0 sample set per strobe at 100.05 MS/s (bench `test=workload`, in `signoff`) | 22 |
-| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | 22 |
+| core clock, routed | 7.14 ns, setup met in both modes at every corner | setup +0.180 ns (func, slow, `scan_out[0]`), +0.256 ns at a register (`u_regs.read_address[10]` to `u_regs.register_read_data[4]`); +1.374 ns typical, +1.684 ns fast; recovery +1.070 ns | 23 |
+| hold, routed | met in both modes at every corner | +0.163 ns slow, +0.124 ns typical, +0.033 ns fast (the same in shift) | 23 |
+| throughput | 1 sample set per strobe at 100 MS/s | 1.0 sample set per strobe at 100.05 MS/s (bench `test=workload`, in `signoff`) | 23 |
+| full-ring search | `search_lanes` >= 2, `search_cycles` <= 512, product <= 1,024 | 2 lanes, 512 cycles, 1,024 | 23 |
 | size at the first synthesis | about 31,000 logic cells | 30,199 with `LANES` = 2 (38,683 with 4), so `LANES` = 2 | 01 |
-| utilization | 53% routed (52 to 54%) | 52.1% (822,235 um2 of cells and 519,478 um2 of macros over the 2,574,100 um2 core) | 22 |
-| outline | die area at most 2,645,742 um2, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um; goal met | 22 |
-| SRAM read capture | capture register at each SRAM pin | every capture register within 35.8 um of its pin edge and 6.1 um along it; no repeater on any read; read slack +1.498 to +2.199 ns | 22 |
-| SRAM clocks | ahead of the registers by plan | 0.46 to 0.98 ns before the mean register clock at the slow corner; address and data setup at least +1.638 ns (slow), hold at least +0.104 ns (fast) | 22 |
-| global routing | no overflow | no overflow, in the global route and in the ECO's | 22 |
-| repeatability | equal builds | four builds from empty folders byte-equal at every stage to the detailed route, two of them to the ECO (release 1.0); run 22's clock-tree stage and global route equal to those of two trial builds | 18, 20, 22 |
-| gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | 22 |
-| long cases | R3 across the 2^24 wrap, ageing at bit 23, S5 stall | 3 of 3 pass on the RTL | 22 |
-| static IR drop | 3% per rail | 0.166% VDD, 0.283% VSS at 170 feed points each | 22 |
-| power | at most 80.0 mW (goal of `signoff/ftrg.toml`) | 73.51 mW on the workload, typical corner (release 1.0: 88.93 mW) | 22 |
-| DRC, LVS, antenna | no marker, clean | no DRC marker (862 rules; density not checked); LVS clean, SRAMs as black boxes; 0 antenna nets | 22 |
-| clock slew | 150 ps | 115.3 ps at worst (`u_lane[1].u_unit.two_banks.phase`, typical corner) | 22 |
-| hand-off views | read as the chip does | all 44 items of `make check-views` pass; port slacks through the views within -0.58 ps and 0 ps of sign-off, never optimistic | 22 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` (run 22); release 1.0: SIGNOFF PASS with `--release` (run 20) | 20, 22 |
+| utilization | 53% routed (52 to 54%) | 52.1% (822,235 um2 of cells and 519,478 um2 of macros over the 2,574,100 um2 core) | 23 |
+| outline | die area at most 2,645,742 um2, fixed at RTL freeze | die 1,285.92 x 2,057.47 um (2.6457 mm2), core 1,265.76 x 2,033.64 um; goal met | 23 |
+| SRAM read capture | capture register at each SRAM pin | every capture register within 35.8 um of its pin edge and 6.1 um along it; no repeater on any read; read slack +1.498 to +2.199 ns | 22 (= 23) |
+| SRAM clocks | ahead of the registers by plan | 0.46 to 0.98 ns before the mean register clock at the slow corner; address and data setup at least +1.638 ns (slow), hold at least +0.104 ns (fast) | 22 (= 23) |
+| global routing | no overflow | no overflow, in the global route and in the ECO's | 23 |
+| repeatability | equal builds | two builds of `d1c04a2` from fresh clones into empty folders, and run 22's build, equal at all 19 stages from synthesis through `final.odb`, the GDS and the 11 hand-off views (a SPEF's `*DATE` line and the GDS header dates, times of writing, set aside), and in all 96 sign-off figures (`runs/23_compare.txt`) | 23 |
+| gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | 23 |
+| long cases | R3 across the 2^24 wrap, ageing at bit 23, S5 stall | 3 of 3 pass on the RTL | 23 |
+| static IR drop | 3% per rail | 0.166% VDD, 0.283% VSS at 170 feed points each | 23 |
+| power | at most 80.0 mW (goal of `signoff/ftrg.toml`) | 73.51 mW on the workload, typical corner (release 1.0: 88.93 mW) | 23 |
+| DRC, LVS, antenna | no marker, clean | no DRC marker (862 rules; density not checked); LVS clean, SRAMs as black boxes; 0 antenna nets | 23 |
+| clock slew | 150 ps | 115.3 ps at worst (`u_lane[1].u_unit.two_banks.phase`, typical corner) | 23 |
+| hand-off views | read as the chip does | all 44 items of `make check-views` pass; port slacks through the views within -0.58 ps and 0 ps of sign-off, never optimistic | 23 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in `make signoff`; SIGNOFF PASS, 30 checks, with `--release` (`release` true, nothing in `not_run`) | 23 |
 
-Release 1.0 against the 1.1 candidate:
+Release 1.0 against release 1.1:
 
-| figure | release 1.0 (run 20) | 1.1 candidate (run 22) |
+| figure | release 1.0 (run 20) | release 1.1 (run 23) |
 |---|---|---|
 | power on the workload, typical corner | 88.93 mW | 73.51 mW |
 | clock network (tree buffers and gates) | 37.67 mW | 23.15 mW |
@@ -66,7 +71,7 @@ Release 1.0 against the 1.1 candidate:
 | global route overflow | 69 | 0 |
 | wire length | 3,600,012 um | 3,381,875 um |
 
-Worst port slack of each interface in run 22 (ns, `make report-port-margins`; the
+Worst port slack of each interface in run 23 (ns, `make report-port-margins`; the
 `func` mode, since the 40 ns shift clock leaves over 14 ns of setup slack at every port):
 
 | corner | interface | input setup | input hold | output setup | output hold |
@@ -93,9 +98,14 @@ Closed:
 - Release 1.0: one `make signoff` of `fcbe3e7` from an empty build folder on a fresh
   clone, SIGNOFF PASS in `func` and `shift` at every corner with the die-area goal met,
   every own check passing, and SIGNOFF PASS with `--release` (run 20).
-- The 1.1 candidate (run 22): SIGNOFF PASS with the power goal (73.51 mW against at most
-  80.0 mW), every own check passing, fewer delay and hold cells (1,048 against 1,528),
-  utilization 52.1%, no global-route overflow, figures recorded.
+- Release 1.1: one `make signoff` of `d1c04a2` from an empty build folder on a fresh
+  clone, SIGNOFF PASS in `func` and `shift` at every corner with the die-area and power
+  goals met (73.51 mW against at most 80.0 mW), every own check passing, and SIGNOFF PASS
+  with `--release` (run 23); fewer delay and hold cells (1,048 against 1,528), utilization
+  52.1%, no global-route overflow.
+- Repeatability through the final database: two builds of `d1c04a2` and run 22's build
+  equal at every stage through `final.odb`, the GDS and the hand-off views, and in their
+  sign-off figures (run 23, `make compare-builds` with `--through views --figures`).
 - Power breakdown by group, unit, clock gate, clock branch and SRAM pin group
   (`make report-power`, run 21), and a clock-tree stage estimate (`make estimate-power`)
   that gives 88.92 mW on release 1.0's final database against 88.93 mW from sign-off.
@@ -117,15 +127,11 @@ Closed:
   broken copy of the RTL.
 - Own checks, each seen to fail on a bad input: the floorplan and scan target check
   (with the SRAM capture rule), the scan shift through every chain, the four-state reset
-  simulation, the reset-domain check, the long cases, the view checks and the power
-  breakdown.
+  simulation, the reset-domain check, the long cases, the view checks, the power
+  breakdown and the build comparison.
 
 Open:
 
-- Release 1.1 itself: one `make signoff` of the candidate's commit from a fresh clone
-  into an empty folder, `signoff run --release` on it, and a second build of that commit
-  compared with it through the final database, GDS and views. No run has compared
-  `final.odb` between two builds of one commit yet.
 - The `--seed 3` mutant draw, an extra draw beside the default one that `signoff` judges
   (the `--seed 2` draw passes), reaches 25 of 30 against the bar of 26 (`signoff/pending`);
   its five survivors and why no port shows them are in `doc/verification.rst`.
@@ -133,6 +139,12 @@ Open:
   stay open on the workload although a search runs in about 23% of the cycles. A
   search-active enable could save up to about 14 mW (run 21); it needs RTL changes.
 - Utilization is 52.1%, near the bottom of the 52 to 54% band.
+- The fix stage gives `u_bank[0]`'s SRAM clock pin a leaf buffer, so that bank leads the
+  registers by 0.46 ns at the slow corner rather than the planned 0.75 ns; about 680
+  delay cells remain on flop-to-flop paths, scan data pins among them.
+- The GDS and the SPEFs carry their time of writing (GDS header dates, `*DATE`), so a
+  plain checksum differs between two builds of one commit; `flow/compare_builds.py`
+  sets those bytes aside.
 - The clock-tree stage reads the SDC again after the tree before any parasitics, so its
   hold repair counts the port budgets from a reference pin picked on unwired clock
   arrivals; the ECO decides the final buffers.
@@ -169,9 +181,9 @@ a timing ECO on the extracted routes with a full reroute, an extraction in a ses
 its own, two passes of a fix stage that repairs the last setup and hold misses on those
 parasitics and reroutes only what it changes (with antenna diodes on the detailed
 routes), the timing of the fixed routes at each corner and mode, and the final database.
-Every OpenROAD stage runs at 8 threads (`flow/settings.tcl`), and builds from empty
-folders give byte-equal databases through the detailed route and the ECO (runs 18 and
-20).
+Every OpenROAD stage runs at 8 threads (`flow/settings.tcl`), and two builds of one
+commit from empty folders give byte-equal databases, GDS and views at every stage (run
+23; the GDS and SPEF dates of writing aside).
 
 The block is one flat level, so the sign-off timing of the block is its flat timing and
 there is no separate flat-timing script. The SDCs set no slew limit on clock paths, so
