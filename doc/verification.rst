@@ -65,6 +65,17 @@ cycle. Which of the first strobes after the release are captured depends on the 
 synchronizer, so the bench then checks that ``SAMPLES`` equals ``TIMESTAMP`` and that both
 are at most four below the number of strobes driven since ``rst_n`` rose.
 
+A case can also end with a ``TIMESTAMP`` write made while a strobe comes in every cycle.
+The cycle in which the write acts is hidden behind the bridge, so the sample ``k`` that
+the peak finders take in that cycle is not known. The generator runs the model once for
+each first captured sample ``k + 12`` that the access allows, with sample ``k`` numbered
+``V - 12`` and every region that ends before ``k`` written or queued before the write.
+Each run gives one outcome: the records after those common to all, and the values of the
+registers read at the end. The bench keeps the outcomes whose first captured sample lies
+within two strobes of the access, as it saw it, drops each outcome that a record or a
+read contradicts, and fails when none is left. The records and counts must therefore all
+be those of one single ``k``.
+
 Timing independence
 -------------------
 
@@ -113,8 +124,9 @@ Runs
 ----
 
 All twelve runs are listed in the ``bench`` entry of ``design.json``. Times are wall
-times on the RTL with two lanes (Verilator, one thread), and records is the number
-checked. Together the runs take about 8.5 s of run time under ``signoff``.
+times on the RTL with two lanes (Verilator, one thread, one run at a time under
+``signoff``), and records is the number checked. Together the runs take about 7.5 s of
+run time under ``signoff``.
 
 ``signoff`` runs all twelve on the RTL (``bench``), and on the synthesized and the final
 netlist from three random starts and from all ones (``gatesim``). ``make ci`` runs the
@@ -129,19 +141,24 @@ workload     0.4 s  29       R4, R17, R21  30,000 samples at five strobes in sev
                                            streams with junk data and non-zero pedestals, 73 S1s and 70 S2 regions,
                                            pile-up and multiplicity vetoes, 19 searches with an S1 written inside.
                                            It prints the figures.
-apb          0.8 s  10       R12, R19      Reset value and all-ones, pattern and zero write-back of every register,
+apb          0.6 s  10       R12, R19      Reset value and all-ones, pattern and zero write-back of every register,
                                            unmapped addresses, read-only registers and ``APPLY``, distinct values
                                            in every register read back together, junk on ``pwdata`` during
                                            reads. Pedestal and mask writes inside an S2, every lane limit
                                            written without ``APPLY`` to a value that alone would change the next
                                            record, ``APPLY`` while a search is held, nothing sent with
                                            ``run_enable`` at 0, width writes between strobes.
-core_reset   1.0 s  17       R8, R13, S2   ``rst_n`` in the middle of a search with strobes during it, accesses
+core_reset   0.8 s  17       R8, R13, S2   ``rst_n`` in the middle of a search with strobes during it, accesses
                                            during it (``pslverr``, no effect), configuration and counters
                                            cleared, a write in the first cycle after a core reset. A last core
                                            reset released under a strobe in every cycle, then ``SAMPLES`` against
                                            ``TIMESTAMP``. ``rst_n`` falling 0.5, 3, 4 and 6.5 ns after the edge of
-                                           a cycle that carries a record.
+                                           a cycle that carries a record. After the last of these, the first
+                                           strobes at ``s1_threshold`` -1 and ``ratio`` 0, where a sum of zero is
+                                           S1-like: the S1 on samples 0 to 9 must pair with the S2 on sample 10
+                                           at a drift of 10, so no stage that the reset cleared reaches the S1
+                                           finder as a sample. ``eb_ready`` is held low until that S1 has
+                                           surely been written, because the S2 ends only one sample later.
 apb_reset    0.6 s  8        R8, R20, S3   ``presetn`` in mid-traffic with no effect on the records, an access in
                                            the first cycle after it, an access phase held through it and answered
                                            afterwards. The last access before that reset is a ``TIMESTAMP`` write
@@ -151,14 +168,14 @@ apb_reset    0.6 s  8        R8, R20, S3   ``presetn`` in mid-traffic with no ef
                                            ports, then both resets. Before that, ``presetn`` alone after each of
                                            twelve ``TIMESTAMP`` writes, 27.1 ns later at each step, with strobes
                                            running, then ``TIMESTAMP`` read back.
-reset_sweep  1.6 s  31       R8, R13, S3   Both resets at 100 ns from a random state (random strobes and
+reset_sweep  1.1 s  31       R8, R13, S3   Both resets at 100 ns from a random state (random strobes and
                                            ``eb_ready``), alone and together. Each reset in each ``clk`` cycle of a
                                            bridge write over about 340 ns (48 offsets each), with the register read
                                            back whole old or whole new. A core reset in each of 56 cycles around
                                            the start of a search, each followed by ``SEARCH_CYCLES`` reading zero.
                                            A core reset 0 to 24 ns into each of twelve writes made with both
                                            toggles at 1, each of which must end with ``pslverr``.
-backpressure 0.8 s  62       R1, R2, R4,   ``eb_ready`` low for 1 to 300 cycles, toggled every cycle and random, at
+backpressure 1.2 s  62       R1, R2, R4,   ``eb_ready`` low for 1 to 300 cycles, toggled every cycle and random, at
                              S1            any row of a search and at the dequeue. Counts of S1s, S2s and records
                                            against the model. An S2 queued and dequeued while ``eb_ready`` toggles
                                            in every cycle, with new lane limits applied after the latest start of
@@ -170,7 +187,7 @@ backpressure 0.8 s  62       R1, R2, R4,   ``eb_ready`` low for 1 to 300 cycles,
                                            one-cycle ``eb_ready`` low pulse on each cycle around the dequeue and the
                                            first and last bank reads of 39 searches of a full ring, then S1s and
                                            S2s that end while ``eb_ready`` is held low.
-overflow     0.6 s  89       R18           68 S2s with the builder held: 64 queued and 4 dropped, ``S2_DROPPED``,
+overflow     0.4 s  89       R18           68 S2s with the builder held: 64 queued and 4 dropped, ``S2_DROPPED``,
                                            queue level 64 in ``STATUS``, the overflow flag on the first record
                                            only. Then 24 S2s that reach the queue while it drains, so that queue
                                            writes and reads meet.
@@ -181,12 +198,14 @@ ring         0.2 s  13       R4, R15       A search with 700 valid S1s, which ne
                                            second cycle, and ``SEARCH_CYCLES`` at the full-search length. Last,
                                            1,022 S1s after a timestamp write, so that lane 1 drains two cycles
                                            before lane 0.
-filter       0.4 s  20       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
+filter       0.6 s  59       R7, R12       N and M at 1 and 1, 16 and 256, 1 and 2, 16 and 255, 16 and 1, and 1 and
                                            256, each after noise left in the delay line, a rewrite of the same
                                            width, and S2s whose edges fall in heavy noise. Six S1s at ratio 2/256
                                            whose last sample has ``narrow`` exactly on the level, with the
                                            product's fraction at 226/256 to 254/256, counted through a width
-                                           window of exactly 129.
+                                           window of exactly 129. Last, a ``TIMESTAMP`` write among S1 and S2
+                                           regions of one sample under a strobe in every cycle, which with this
+                                           seed acts as the peak finders take a sample that starts an S1.
 saturation   0.7 s  18       R9, R16       The tie of R9 (1,026 S1s, #3 and #1,020 saturated, the younger wins), S2
                                            width and area saturation, an S1 longer than 1,023 samples, S2s with
                                            negative area. S1 areas just above each power of two from 2^20 to
@@ -194,11 +213,12 @@ saturation   0.7 s  18       R9, R16       The tie of R9 (1,026 S1s, #3 and #1,0
                                            area-ratio bounds of seven S2s, four of each so that every lane tests
                                            them. S1s on and one off each edge of the area, width and drift
                                            windows.
-wrap         0.3 s  23       R3, S4        Twenty queued S2s made stale by a timestamp write that moves the count
+wrap         0.8 s  63       R3, S4        Twenty queued S2s made stale by a timestamp write that moves the count
                                            forward by less than 2^23, so that no S2 is stale by its age. An S2
                                            that pairs with S1s and takes the pile-up veto across the 2^24 wrap, an
                                            S1 at 0x000100 and an S2 about 5,000 samples later behind a timestamp
-                                           write.
+                                           write. Last, the same write among regions of one sample as in the
+                                           filter run, which here acts on a sample that starts an S2.
 baseline     0.2 s  2        R5, R14       10,000 samples at pedestal, then a pair with the S1 width pinned by the
                                            lane limits. A large S1 alone gives no record, and an S1 followed by an S2
                                            at short drift gives one record.
@@ -332,6 +352,31 @@ and the request needs three ``clk`` edges to cross, while the core is cleared wi
 three ``clk`` edges (21.4 ns) of ``rst_n`` falling. The core is therefore in reset before
 the request can reach it, and the bench requires ``pslverr``.
 
+Numbering and ageing steps
+--------------------------
+
+Three steps hold the numbering of the samples after a core reset and at a timestamp
+write, and the side of a bit-23 toggle on which an S1 counts. Each fails on the RTL of
+release 1.1 (``a652b14``), which numbered the cleared pipeline stages as samples, lost
+the region on the sample of a timestamp write, and counted an S1 when it was written.
+The RTL passes each step.
+
+============ =============================================== ==============================================
+run          step                                            result on the release 1.1 RTL
+============ =============================================== ==============================================
+core_reset   first strobes after a core reset at             ``drift got 18 expected 10``
+             ``s1_threshold`` -1
+filter       ``TIMESTAMP`` write among regions of one        ``record 6 after the write among strobes fits
+             sample, on a sample that starts an S1           no outcome``, ``s2_ts got 5921359 expected
+                                                             5921358``
+wrap         the same, on a sample that starts an S2         ``record 8 after the write among strobes fits
+                                                             no outcome``, ``s2_ts got 5921360 expected
+                                                             5921359``
+span23       S1 region across the toggle at 0x800000         ``STATUS`` 0x1 against 0x0 after the next
+                                                             toggle, multiplicity 1 against 0 (``drift`` 5,
+                                                             ``s1_area`` 41,000)
+============ =============================================== ==============================================
+
 Mutants
 -------
 
@@ -460,9 +505,10 @@ the situations where another reading would give a different record.
 
 * The ``high`` and ``low`` flags of a region are taken from its final accumulator, as
   the record table of the peak finders states, and not as sticky flags.
-* At a toggle of timestamp bit 23 the fill count becomes the smaller of itself and the
-  S1s written since the previous toggle. A timestamp write or a core reset restarts
-  that count.
+* A region that ends before the sample at which a timestamp write acts counts as
+  written to the ring, or queued, before the write, also while its record is still on
+  its way. Its S1 is emptied from the ring and its S2 is stale. The writes among strobes
+  in the filter and wrap runs depend on it, and the RTL agrees.
 * An S2 queued before one bit-23 toggle and searched after it could be read as stale or
   not. No case has such an S2.
 * ``ring_full`` of a stale record is set as for any other record, as the record table
@@ -473,40 +519,48 @@ the situations where another reading would give a different record.
 Long cases
 ----------
 
-Three cases need more than 2^23 strobes, so they run outside the ``signoff`` bench, whose
+Four cases need more than 2^23 strobes, so they run outside the ``signoff`` bench, whose
 runs must end within 40 s together. You run them with ``make long-cases``, or with
 ``tb/long/run_long_cases.sh``, whose ``-o DIR`` moves the build from ``build/long_cases``.
 ``make ci`` runs that target, and ``make signoff`` runs it as one of its own checks.
 ``tb/long/long_cases.py`` writes each case and its expected records and register values
 from the reference model, which skips long stretches at pedestal exactly. A C++ harness
-built with Verilator drives ``ftrg_top`` at its ports with a strobe in every cycle,
-compares every record field by field and prints its progress. The script needs
-Verilator, python3 and ``PDK_ROOT``, and fails on a missing tool or file, a build error, a
-crash, a time-out or any difference.
+built with Verilator drives ``ftrg_top`` at its ports with a strobe in every cycle, or
+one in a given number of cycles where a case asks for it, compares every record field
+by field and prints its progress. The script needs Verilator, python3 and ``PDK_ROOT``,
+and fails on a missing tool or file, a build error, a crash, a time-out or any
+difference.
 
 ========== ======================================================== ========== =======
 case       what it covers                                           strobes    time
 ========== ======================================================== ========== =======
-wrap24     R3: an S1 at 0x000100 and an S2 2^24 + 5,000 samples     16,784,660 18.4 s
+wrap24     R3: an S1 at 0x000100 and an S2 2^24 + 5,000 samples     16,784,660 12.4 s
            later give multiplicity 0, while an S1 and an S2 on
            either side of the wrap pair
-ageing23   the fill count at the two toggles of bit 23 after a      8,525,390  16.0 s
+ageing23   the fill count at the two toggles of bit 23 after a      8,525,390  5.9 s
            timestamp write: 1,024 stays 1,024, then drops to 305,
            and ``ring_full`` clears
-stall_s5   S5: ``eb_ready`` low for 16,796,942 samples in           16,841,750 20.7 s
+stall_s5   S5: ``eb_ready`` low for 16,796,942 samples in           16,841,750 9.4 s
            mid-search of a full ring, with S1s written during the
            stall that alias into the drift window, gives a stale
            record with multiplicity 0
+span23     an S1 region of 42 samples from 0x7FFFEC, across the     16,783,250 12.1 s
+           toggle at 0x800000, counts as written before it: the
+           fill count is 1 after that toggle and 0 after the next,
+           and an S2 at 0x7FFFF1, 2^24 + 5 samples after the S1's
+           first sample, gives multiplicity 0. Around the S2 one
+           strobe comes every 1,500 cycles, so its search ends long
+           before the toggle after next reaches the peak finders.
 ========== ======================================================== ========== =======
 
-The times are those of run 20, in which all three cases passed on the RTL, side by side
-in 35 s with the 12 s build. ``--broken NAME`` runs them on a copy of the RTL with one
-fault put back. Each copy fails as below and passes the cases not listed.
+The times are those of a run of all four cases on the RTL, two at a time, which took
+33 s with the build. ``--broken NAME`` runs them on a copy of the RTL with one fault put
+back. Each copy fails as below and passes the cases not listed.
 
 ================ ============================================= ========================================
 copy             change                                        failing cases
 ================ ============================================= ========================================
-no-ageing        the bit-23 toggle flag never rises            all three (``STATUS`` 0x400 against
+no-ageing        the bit-23 toggle flag never rises            all four (``STATUS`` 0x400 against
                                                                0x131, multiplicity 2 against 1)
 no-age-flag      no stale flag by age                          stall_s5, multiplicity 1,020 against 0
 age-not-sticky   the age flag clears when the age wraps        stall_s5, multiplicity 1,020 against 0
@@ -534,6 +588,15 @@ Not covered
   into the other domain ends on a synchronizer.
 * ``SEARCH_CYCLES`` after held cycles is only checked to be non-zero, except at its
   saturated value.
+* The write among strobes acts, with the seeds of the filter and wrap runs, on a sample
+  that starts an S1 and on one that starts an S2. No other position is aimed at, and
+  the regions there are one sample wide, so the area of a longer region that starts on
+  that sample is not checked.
+* An S1 region of over 2^23 samples, whose first sample comes before the toggle before
+  last and which empties the ring when it is written, is in the model but in no case.
+* An S1 that ends within four samples of a toggle of bit 23 is refused in the bench
+  cases. The long cases allow it, because the fill count after the write and the toggle
+  does not depend on which of the two the ring takes first.
 
 Scan shift simulation
 ---------------------

@@ -119,10 +119,11 @@ class LaneLimits:
 class Region:
     """One peak-finder record."""
 
-    __slots__ = ("ts", "acc", "length", "end", "ever_high", "ever_low", "seq")
+    __slots__ = ("ts", "first", "acc", "length", "end", "ever_high", "ever_low", "seq")
 
-    def __init__(self, ts):
+    def __init__(self, ts, first=None):
         self.ts = ts
+        self.first = first
         self.acc = 0
         self.length = 0
         self.end = None
@@ -175,7 +176,7 @@ class PeakFinder:
         """Advance by one sample; return the region that this sample ends."""
         if flag:
             if self.open is None:
-                self.open = Region(ts)
+                self.open = Region(ts, sample)
             self.open.add(x)
             return None
         finished = self.open
@@ -199,6 +200,8 @@ class SamplePath:
         self.s2_area_min = 0
         self.run_enable = 0
         self.ts = 0
+        self.previous_ts = None
+        self.toggled = False
         self.restart_pending = True
         self.history = deque(maxlen=257)
         self.narrow = 0
@@ -233,8 +236,9 @@ class SamplePath:
                 self.s2_finder.discard()
 
     def renumber(self, value):
-        """Timestamp write: the next captured sample gets this value."""
+        """Timestamp write: the next sample taken gets this value."""
         self.ts = value & TS_MASK
+        self.previous_ts = None
 
     def discard_regions(self):
         self.s1_finder.discard()
@@ -251,6 +255,9 @@ class SamplePath:
         """Take one sample set; return (x, ts, s1 region, s2 region, s2 offered)."""
         x = self.sum_of(raw)
         ts = self.ts
+        # A toggle of bit 23 is reached by counting, never by a timestamp write
+        self.toggled = self.previous_ts is not None and bool((ts ^ self.previous_ts) >> 23)
+        self.previous_ts = ts
         self.ts = (self.ts + 1) & TS_MASK
         self.samples += 1
         if self.restart_pending:
@@ -283,11 +290,21 @@ class RingHistory:
         self.fill = 0
         self.since_toggle = 0
 
-    def write(self, region):
+    def write(self, region, passed=0):
+        """Write one S1. `passed` is the number of toggles already taken whose
+        toggling sample comes after the S1's first sample. The S1 counts on the side
+        of a toggle that its first sample gives, so with one it adds to the fill
+        count but not to the count since the last toggle, and with two or more it
+        is older than that count allows and empties the ring."""
         region.seq = len(self.entries)
         self.entries.append(region)
+        if passed >= 2:
+            self.fill = 0
+            self.since_toggle = 0
+            return
         self.fill = min(self.fill + 1, RING_SIZE)
-        self.since_toggle += 1
+        if passed == 0:
+            self.since_toggle += 1
 
     def toggle(self):
         self.fill = min(self.fill, self.since_toggle, RING_SIZE)

@@ -24,6 +24,7 @@ OUT_SLACK = 16
 RESET_SETTLE = 40      # strobe-free cycles after a core reset ends
 CLK_PS = 7140
 TOGGLE_BOUND = 1400    # S2 region end to its record while eb_ready toggles
+RENUMBER_DEPTH = 12    # samples from the peak finders back to the capture register
 
 # Command tags: thread in bits 15:12, operation in bits 11:0
 SMP, RDY, CTL, EXP, SEG = 1, 2, 3, 4, 5
@@ -32,7 +33,11 @@ SMP, RDY, CTL, EXP, SEG = 1, 2, 3, 4, 5
 R_LEVEL, R_TOGGLE, R_RANDOM, R_UNTIL, R_SEED, R_END = range(1, 7)
 (C_UNTIL, C_WRITE, C_READ, C_EITHER, C_AFTER, C_RESET, C_WRITE_RESET, C_PHASE, C_FIGURES,
  C_RECORDS, C_SEARCH, C_HELD, C_FIRST, C_WATCHDOG, C_ASSERT, C_END, C_RELEASE,
- C_COUNTS, C_TEST_MODE, C_RESET_RECORD) = range(1, 21)
+ C_COUNTS, C_TEST_MODE, C_RESET_RECORD, C_WRITE_WINDOW, C_CHOICE_WAIT,
+ C_CHOICE_READ) = range(1, 24)
+# Expected-record words: a record, a choice header, one outcome of the choice, and
+# a register value of that outcome
+E_RECORD, E_CHOICE, E_OUTCOME, E_VALUE = range(4)
 TEXT_MORE = 0xFFF
 
 CORE, APB, BOTH = 1, 2, 3
@@ -218,7 +223,7 @@ class ReadyThread:
 class Op:
     __slots__ = ("kind", "address", "data", "start_lo", "start_hi", "end_hi", "expect",
                  "mask", "error", "which", "offset_ps", "length_ps", "extra",
-                 "index", "segment", "through", "bound", "hold")
+                 "index", "segment", "through", "bound", "hold", "first_captured")
 
     def __init__(self, kind, **fields):
         self.kind = kind
@@ -345,6 +350,22 @@ class Case:
     def figures(self):
         return self._op("figures", duration=4 * APB_MAX)
 
+    def write_window(self, address, data):
+        """A TIMESTAMP write made while strobes run. The generator gives an outcome
+        for each sample at which the write can act, and the bench keeps those that
+        fit the access and what comes out."""
+        return self._op("write_window", address=address, data=data)
+
+    def choice_wait(self, deadline):
+        """Wait to `deadline`, by which every outcome has sent all its records."""
+        op = self._op("choice_wait", duration=0, extra=deadline)
+        self.t_lo = max(self.t_lo, deadline)
+        self.t_hi = max(self.t_hi, deadline)
+        return op
+
+    def choice_read(self, address):
+        return self._op("choice_read", address=address)
+
     def search_check(self, exact):
         return self._op("search", data=1 if exact else 0)
 
@@ -455,7 +476,7 @@ def front_end(segment, changes, delay):
         index = change["sample"]
         if change["staged"]:
             index = max(index - delay, 0)
-        schedule.setdefault(index, []).append(change)
+        schedule.setdefault(index, []).append(dict(change, shift=change["sample"] - index))
     out = {"s1": [], "s2": [], "toggles": [], "ts": [], "x": []}
     total = len(segment.samples)
     for index in range(total + 1):
@@ -463,7 +484,8 @@ def front_end(segment, changes, delay):
             if change["kind"] == "register":
                 path.set_register(change["address"], change["value"])
             elif change["kind"] == "timestamp":
-                path.renumber(change["value"])
+                # Samples still in the pipeline are numbered back from the value
+                path.renumber(change["value"] - change["shift"])
             elif change["kind"] == "discard":
                 path.discard_regions()
         if index == total:
@@ -472,7 +494,7 @@ def front_end(segment, changes, delay):
         x, ts, s1, s2, offered = path.step(raw, index)
         out["ts"].append(ts)
         out["x"].append(x)
-        if ts in (0, 0x800000) and index > 0:
+        if path.toggled:
             out["toggles"].append(index)
         if s1 is not None:
             out["s1"].append(s1)
@@ -570,6 +592,7 @@ def analyse_segment(case, segment):
     registers = m.Registers()
     changes = []
     timestamp_writes = []
+    window_writes = []
     applies = [(-INF, -INF, m.LaneLimits())]
     unknown = set()
 
@@ -587,6 +610,21 @@ def analyse_segment(case, segment):
         return count
 
     for op in segment.ops:
+        if op.kind == "write_window":
+            # Sample k, the one that the peak finders take as the write acts, is
+            # RENUMBER_DEPTH before the first sample captured after the write
+            if segment.index != 0:
+                raise GenerationError("%s: a write among strobes after a core reset" % name)
+            value = registers.write(op.address, op.data)
+            sample = op.first_captured - RENUMBER_DEPTH
+            if op.address != m.TIMESTAMP or sample < 1:
+                raise GenerationError("%s: a write among strobes that the generator cannot "
+                                      "place" % name)
+            changes.append({"kind": "timestamp", "sample": sample,
+                            "value": value - RENUMBER_DEPTH, "staged": False})
+            changes.append({"kind": "discard", "sample": sample, "staged": False})
+            window_writes.append((op.start_lo, op.end_hi, sample))
+            continue
         if op.kind not in ("write", "write_reset", "first", "held"):
             continue
         if op.kind == "write" and op.error == 1:
@@ -617,7 +655,7 @@ def analyse_segment(case, segment):
         elif address == m.TIMESTAMP:
             sample = boundary(op)
             changes.append({"kind": "timestamp", "sample": sample, "value": value,
-                            "staged": False})
+                            "staged": True})
             changes.append({"kind": "discard", "sample": sample, "staged": True})
             timestamp_writes.append((op.start_lo, op.end_hi, sample))
 
@@ -656,9 +694,14 @@ def analyse_segment(case, segment):
         events.append((sample, 0, low, high, None))
     for low, high, sample in timestamp_writes:
         events.append((sample - 0.5, 2, low, high, None))
+    # A write among strobes takes its place in sample order: regions that end
+    # before sample k are written before it
+    for low, high, sample in window_writes:
+        events.append((sample - 0.5, 3, low, high, None))
     events.sort(key=lambda item: (item[0], item[1]))
     for first, second in zip(events, events[1:]):
-        if first[1] != second[1] and second[0] - first[0] < 4 and 2 not in (first[1], second[1]):
+        if (first[1] != second[1] and second[0] - first[0] < 4
+                and not {2, 3} & {first[1], second[1]}):
             raise GenerationError("%s: an S1 ends within 4 samples of a bit-23 toggle "
                                   "(sample %d)" % (name, first[0]))
         if first[3] >= second[2] and (first[1] == 2) != (second[1] == 2):
@@ -666,15 +709,18 @@ def analyse_segment(case, segment):
     ring = m.RingHistory()
     states = [ring.state()]
     s1_counter = Counter()
+    toggles_taken = []
     for sample, kind, low, high, region in events:
         if kind == 1:
-            ring.write(region)
+            ring.write(region, sum(1 for toggle in toggles_taken if toggle > region.first))
             s1_counter.add(low, high)
         elif kind == 0:
             ring.toggle()
+            toggles_taken.append(sample)
         else:
             ring.fill = 0
             ring.since_toggle = 0
+            toggles_taken = []
         states.append(ring.state())
     entries = ring.entries
 
@@ -764,6 +810,14 @@ def analyse_segment(case, segment):
                 continue
             raise GenerationError("%s: a timestamp write may land before or after the "
                                   "S2 at ts 0x%06x is queued or searched" % (name, s2.ts))
+        for low, high, sample in window_writes:
+            if s2.end >= sample or low > end_hi:
+                continue
+            if high < item["end_lo"]:
+                stale = True
+                continue
+            raise GenerationError("%s: a timestamp write may land before or after the "
+                                  "search of the S2 at ts 0x%06x ends" % (name, s2.ts))
         toggles_inside = 0
         for low, high in toggle_windows:
             if high < item["arrive_lo"] or low > end_hi:
@@ -784,6 +838,9 @@ def analyse_segment(case, segment):
                 raise GenerationError("%s: the S2 at ts 0x%06x may age past 2^23" % (name, s2.ts))
         # Ring at the search start, earliest and latest
         ended_before = sum(1 for event in events if event[0] < s2.end - 4)
+        for _, _, sample in window_writes:
+            if s2.end >= sample:
+                ended_before = max(ended_before, sum(1 for event in events if event[0] < sample))
         first_state = max(done_before(start_lo), ended_before)
         last_state = done_by(start_hi)
         end_state = done_by(end_hi)
@@ -801,11 +858,11 @@ def analyse_segment(case, segment):
                                    limits, s2)
         for index in range(first_state, end_state):
             event = events[index]
-            if event[1] == 1 and limits.matches(s2, event[4]):
+            if not stale and event[1] == 1 and limits.matches(s2, event[4]):
                 raise GenerationError("%s: the S1 at ts 0x%06x, written near the search of "
                                       "the S2 at ts 0x%06x, matches it"
                                       % (name, event[4].ts, s2.ts))
-        if valid_early != valid_late:
+        if not stale and valid_early != valid_late:
             raise GenerationError("%s: the S2 at ts 0x%06x finds %d or %d S1s depending on "
                                   "the search timing" % (name, s2.ts, len(valid_early),
                                                          len(valid_late)))
@@ -818,10 +875,11 @@ def analyse_segment(case, segment):
         best = m.select_best(entries, valid)
         # Pile-up veto against the previous dequeued S2
         pileup = False
+        writes = timestamp_writes + window_writes if limits.pileup_window else []
         if position > 0:
             earlier = accepted[position - 1]
             cleared = False
-            for low, high, _ in timestamp_writes:
+            for low, high, _ in writes:
                 if high < earlier["start_lo"] or low > start_hi:
                     continue
                 if low > earlier["start_hi"] and high < start_lo:
@@ -832,7 +890,7 @@ def analyse_segment(case, segment):
             if not cleared and limits.pileup_window:
                 pileup = ((s2.ts - earlier["s2"].ts) & m.TS_MASK) < limits.pileup_window
         else:
-            for low, high, _ in timestamp_writes:
+            for low, high, _ in writes:
                 if not (high < start_lo or low > start_hi):
                     raise GenerationError("%s: a timestamp write may land at the first "
                                           "dequeue" % name)
@@ -883,9 +941,9 @@ def resolve_reads(case, segment, cycles, result, registers):
     drained = 0
     for op in segment.ops:
         address = op.address & 0xFFC
-        if op.kind in ("write", "held") and op.error != 1:
+        if op.kind in ("write", "held", "write_window") and op.error != 1:
             replay.write(address, op.data)
-        if op.kind == "records":
+        if op.kind in ("records", "choice_wait"):
             waited = [item for item in segment.accepted if item["arrive_lo"] < op.start_lo]
             if any(item["arrive_hi"] >= op.start_lo for item in waited):
                 raise GenerationError("%s: an S2 may arrive before or after a wait for "
@@ -909,7 +967,7 @@ def resolve_reads(case, segment, cycles, result, registers):
             continue
         if op.kind == "read" and op.hold is not None:
             held_search(name, segment, op)
-        if op.kind != "read" or op.expect is not None:
+        if op.kind not in ("read", "choice_read") or op.expect is not None:
             continue
         low, high = op.start_lo, op.end_hi
         if address in m.WRITE_MASKS and address != m.TIMESTAMP:
@@ -977,10 +1035,49 @@ def held_search(name, segment, op):
                           % (name, low, high))
 
 
+def analyse_choices(case, windows):
+    """Analyse a case with a write among strobes once for each first captured sample
+    that the write's access allows. Records common to every outcome are expected as
+    usual, and the rest of each outcome goes to the bench as one choice."""
+    if len(windows) != 1:
+        raise GenerationError("%s: more than one write among strobes" % case.name)
+    window = windows[0]
+    for op in case.ops[window.index + 1:]:
+        if op.kind in ("read", "either", "after", "records", "search", "counts", "figures",
+                       "write_window") or op.which:
+            raise GenerationError("%s: only choice reads and waits may follow a write among "
+                                  "strobes" % case.name)
+    cycles = case.smp.cycles
+    first = sum(1 for cycle in cycles if cycle < window.start_lo - 2)
+    last = min(sum(1 for cycle in cycles if cycle <= window.end_hi + 2), len(cycles) - 1)
+    outcomes = []
+    for captured in range(first, last + 1):
+        window.first_captured = captured
+        for op in case.ops:
+            if op.kind == "choice_read":
+                op.expect = None
+        segments = analyse(case)
+        for check in case.checks:
+            check(segments)
+        if window.segment is not segments[-1]:
+            raise GenerationError("%s: a write among strobes before a core reset" % case.name)
+        reads = [(op.address, op.expect) for op in case.ops if op.kind == "choice_read"]
+        outcomes.append((captured, segments, reads))
+    lists = [segments[-1].records for _, segments, _ in outcomes]
+    fixed = 0
+    while all(len(records) > fixed for records in lists) and len(
+            set(records[fixed] for records in lists)) == 1:
+        fixed += 1
+    choice = {"fixed": fixed, "first": first, "last": last,
+              "outcomes": [(captured, segments[-1].records[fixed:], reads)
+                           for captured, segments, reads in outcomes]}
+    return outcomes[len(outcomes) // 2][1], choice
+
+
 # Output
 
 
-def encode(case, segments):
+def encode(case, segments, choice=None):
     words = []
     for command in case.smp.commands:
         words.append(command)
@@ -992,9 +1089,20 @@ def encode(case, segments):
         words.extend(encode_op(op))
     words.append(word(CTL, C_END))
     for segment in segments:
-        words.append(word(SEG, 0, segment.index, segment.min_records, len(segment.records)))
-        for record in segment.records:
-            words.append((EXP << 12) << 128 | record)
+        records = segment.records
+        if choice and segment is segments[-1]:
+            records = records[:choice["fixed"]]
+        words.append(word(SEG, 0, segment.index, segment.min_records, len(records)))
+        for record in records:
+            words.append(word(EXP, E_RECORD) | record)
+    if choice:
+        words.append(word(EXP, E_CHOICE, len(choice["outcomes"])))
+        for captured, records, reads in choice["outcomes"]:
+            words.append(word(EXP, E_OUTCOME, captured, len(records), len(reads)))
+            for record in records:
+                words.append(word(EXP, E_RECORD) | record)
+            for address, value in reads:
+                words.append(word(EXP, E_VALUE, address, value, 0xFFFFFFFF))
     words.append(word(SEG, 1))
     return words
 
@@ -1039,12 +1147,18 @@ def encode_op(op):
         return [word(CTL, C_ASSERT, op.which)]
     if op.kind == "release":
         return [word(CTL, C_RELEASE, op.which)]
+    if op.kind == "write_window":
+        return [word(CTL, C_WRITE_WINDOW, op.address, op.data)]
+    if op.kind == "choice_wait":
+        return [word(CTL, C_CHOICE_WAIT, op.extra)]
+    if op.kind == "choice_read":
+        return [word(CTL, C_CHOICE_READ, op.address)]
     raise GenerationError("unknown operation " + op.kind)
 
 
-def write_case(case, segments, directory=None):
+def write_case(case, segments, directory=None, choice=None):
     directory = directory or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    words = encode(case, segments)
+    words = encode(case, segments, choice)
     path = os.path.join(directory, case.name + ".hex")
     with open(path, "w") as handle:
         handle.write("// Generated by model/make_cases.py; do not edit.\n")
@@ -1387,6 +1501,7 @@ def run_core_reset():
     case.smp.until(case.t_hi + QUIET)
 
     resets_on_records(case, settings, pedestals)
+    first_samples_after_reset(case)
     setup(case, settings, pedestals=pedestals, noise=4, text="configure a third time")
     physics_traffic(case, rng, 4000, pair_share=0.9)
     quiet(case, 300)
@@ -1409,6 +1524,36 @@ def resets_on_records(case, settings, pedestals):
         deadline = case.smp.cycle + 3000
         case.reset_on_record(CORE, offset_ps, 100000, deadline)
         case.smp.until(case.t_hi + RESET_SETTLE + 10)
+
+
+def first_samples_after_reset(case):
+    """The first strobes after a core reset, at a negative s1_threshold and a ratio of
+    zero, where a sum of zero is S1-like. The pipeline stages that the reset cleared
+    must not reach the S1 finder as samples, so the first S1 starts on sample 0 with
+    timestamp 0 and is 10 samples wide, and the S2 on sample 10 pairs with it at a
+    drift of 10. The S2 ends one sample after the S1, so eb_ready is held low until
+    the S1 has surely been written, to keep the search from starting earlier."""
+    settings = {
+        "narrow": 1, "wide": 2, "ratio": 0, "s1_threshold": -1, "s2_threshold": -(1 << 29),
+        "s2_area_min": 0, "drift": (0, 0x7FFFFF), "width": (0, 1023), "area": (0, 0xFFFFFF),
+        "area_ratio": (0, 255), "mult_max": 0x7FF, "pileup": 0,
+    }
+    case.smp.set_mode(0)
+    setup(case, settings, pedestals=[2000] * m.STREAMS,
+          text="first samples after a core reset, s1_threshold -1")
+    case.phase("S1 on samples 0 to 9, S2 on sample 10, builder held")
+    hold = case.smp.cycle
+    case.ready.until(hold, 1)
+    case.ready.level(0, 150)
+    quiet(case, 10)
+    case.smp.segment(1, -50000)
+    settle(case, [(m.CTRL, 0)], "run_enable 0", before=60)
+
+    # Clear the S1-like flags in the pipeline before run_enable returns, because the
+    # thresholds act where the filter takes a sample and run_enable where the peak
+    # finder does, so the samples between would start a region
+    settle(case, [(m.S1_THRESHOLD, 0), (m.S2_THRESHOLD, 0)], "thresholds at zero", before=0)
+    case.smp.set_mode(1)
 
 
 def reset_through_strobes(case):
@@ -2016,6 +2161,7 @@ def run_filter():
     case.smp.set_noise(0)
     quiet(case, 300)
     final_checks(case)
+    timestamp_write_in_traffic(case, lead=31)
     return case
 
 
@@ -2219,7 +2365,39 @@ def run_wrap():
     s2_pulse(case, 400, 120)
     quiet(case, 600)
     final_checks(case)
+    timestamp_write_in_traffic(case)
     return case
+
+
+def timestamp_write_in_traffic(case, lead=30):
+    """A TIMESTAMP write while a strobe comes in every cycle, among S1 and S2 regions
+    of one sample each: sums a, 0, a, 0 with a from 1,000 to 60,000. The sample k that
+    the peak finders take as the write acts follows it, with timestamp V - 12. The
+    region that ends on k is discarded without a record or a count, and a region
+    whose flag is set on k starts on k. Every queued S2 before the write is stale, and
+    each one after it pairs with the S1s after the write."""
+    settings = {
+        "narrow": 1, "wide": 2, "ratio": 255, "s1_threshold": 100, "s2_threshold": 100,
+        "s2_area_min": 0, "drift": (0, 0x7FFFFF), "width": (0, 1023), "area": (0, 0xFFFFFF),
+        "area_ratio": (0, 255), "mult_max": 0x7FF, "pileup": 0,
+    }
+    rng = random.Random(22)
+    case.control_at_stream()
+    settle(case, filter_writes(settings) + lane_writes(settings),
+           "S1 and S2 regions of one sample")
+    case.phase("40 pairs, timestamp write to 0x5A5A5A among them")
+    begin = case.smp.cycle
+    for _ in range(40):
+        case.smp.segment(1, rng.randint(1000, 60000))
+        case.smp.segment(1, 0)
+    case.at(begin + lead)
+    case.write_window(m.TIMESTAMP, 0x5A5A5A)
+    quiet(case, 300)
+    deadline = case.control_at_stream(QUIET) + 45 * (SEARCH_MAX + 40)
+    case.choice_wait(deadline)
+    case.note("counts and timestamp after the write")
+    for address in (m.S1_COUNT, m.S2_COUNT, m.RECORDS, m.SAMPLES, m.STATUS, m.TIMESTAMP):
+        case.choice_read(address)
 
 
 RUNS = {
@@ -2250,17 +2428,28 @@ def main():
         if arguments.only and name not in arguments.only:
             continue
         print("case %s" % name)
+        choice = None
         try:
             case = builder()
             finish(case)
-            segments = analyse(case)
-            for check in case.checks:
-                check(segments)
+            windows = [op for op in case.ops if op.kind == "write_window"]
+            if windows:
+                segments, choice = analyse_choices(case, windows)
+            else:
+                segments = analyse(case)
+                for check in case.checks:
+                    check(segments)
         except GenerationError as error:
             print("  GENERATION FAILED: %s" % error)
             failed = True
             continue
-        path, count = write_case(case, segments, arguments.out)
+        path, count = write_case(case, segments, arguments.out, choice)
+        if choice:
+            sizes = [len(records) for _, records, _ in choice["outcomes"]]
+            print("  write among strobes: %d outcomes, first captured sample %d to %d, %d "
+                  "common records, %d to %d more" % (len(sizes), choice["first"],
+                                                     choice["last"], choice["fixed"],
+                                                     min(sizes), max(sizes)))
         records = sum(len(segment.records) for segment in segments)
         s1 = sum(len(segment.result["s1"]) for segment in segments)
         s2 = sum(len(segment.result["s2"]) for segment in segments)
