@@ -55,10 +55,13 @@ Numbering
 Samples are numbered in the order in which their strobes are captured. The
 timestamp ``ts(k)`` of sample ``k`` is a 24-bit count that wraps. After the core
 reset the first captured sample has timestamp 0 and each later sample has the
-timestamp of the one before plus one. A write of the value ``V`` to the
-``TIMESTAMP`` register renumbers the stream: the first sample whose strobe is
-captured after the write has timestamp ``V``, and the samples still inside the
-pipeline are numbered back from ``V``.
+timestamp of the one before plus one. The pipeline stages that the core reset
+clears hold no sample, so the peak finders take nothing before sample 0. A write
+of the value ``V`` to the ``TIMESTAMP`` register renumbers the stream: the first
+sample whose strobe is captured after the write has timestamp ``V``, and the
+samples that the peak finders have not yet taken are numbered back from ``V``.
+A sample that the peak finders take in the cycle in which the write acts is one of
+these, with timestamp ``V - 12``.
 
 Every data register of the sum, filter and peak path advances exactly when its
 unit's registered copy of ``smp_strobe`` is high. Latency is therefore counted in
@@ -137,8 +140,11 @@ Peak finders
 ``u_s1_peak`` takes the S1-like flag and ``u_s2_peak`` the S2-like flag, each with
 ``x(k)`` and ``ts(k)``. A region is a maximal run of consecutive samples whose flag is
 set. While ``run_enable`` is 0 the flags are taken as clear and an open region is
-discarded. A timestamp write also discards open regions. When a region ends (at its
-first sample with the flag clear), the finder emits one 64-bit record:
+discarded. A timestamp write also discards open regions, and a sample after the
+write whose flag is set starts a new region. The sample taken in the cycle of the
+write comes after it (Numbering), so a region that ends on that sample is
+discarded. When a region ends (at its first sample with the flag clear), the
+finder emits one 64-bit record:
 
 ======== ======= ==========================================================
 bits     field   value
@@ -163,13 +169,20 @@ Timestamp and ageing
 --------------------
 
 The ring and the queue age their entries at every toggle of timestamp bit 23, as
-seen by the peak finders. At a toggle the fill count of the ring drops to the number
-of S1s written since the previous toggle, so no valid entry is more than 2^24
-samples old and none can alias into a drift window. The fill count only drops at a
-toggle, so it becomes the smaller of its value and that number. An S1 written, or an
-S2 queued, in the cycle of a toggle counts as written before it. The core reset and
-a timestamp write restart the count of S1s since the toggle. ``drift_max`` is 23 bits
-wide, so it is below 2^23.
+seen by the peak finders. The toggling sample is the first sample whose bit 23 has
+the new value, where the sample before it has the same numbering, so the first
+sample that a timestamp write numbers makes no toggle. An S1 counts on
+the side of a toggle that its first sample is on, whenever its record is written:
+an S1 whose first sample comes before the toggling sample counts as written before
+the toggle. At a toggle the fill count of the ring drops to the number of S1s that
+count as written since the previous toggle, so no valid entry starts more than
+2^24 samples back and none can alias into a drift window. The fill count only drops
+at a toggle, so it becomes the smaller of its value and that number. An S1 that
+counts as written before the previous toggle (a region of over 2^23 samples) is
+written, but the fill count drops to zero, because that toggle has aged out the S1
+and every older entry. An S2 queued in the cycle of a toggle counts as queued before
+it. The core reset and a timestamp write restart the count of S1s since the toggle.
+``drift_max`` is 23 bits wide, so it is below 2^23.
 
 An S2 is stale when its search result could be wrong because of its age:
 

@@ -18,6 +18,7 @@ module ftrg_filter (
   output logic        s2_like,
   output logic [21:0] sample,
   output logic [23:0] timestamp,
+  output logic [23:0] renumbered_timestamp,
   output logic        age_tick
 );
 
@@ -84,6 +85,9 @@ module ftrg_filter (
   logic signed [25:0] narrow_6;
   logic               narrow_over_6;
   logic               wide_over_6;
+
+  logic [3:0]         strobes_after_reset;
+  logic               primed;
 
   // Register the strobe
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,14 +292,26 @@ module ftrg_filter (
     end
   end
 
+  // Count the strobes that flush the stages cleared by the core reset. Those
+  // stages hold no captured sample, so their flags are cleared.
+  assign primed = strobes_after_reset == 4'(PIPELINE_DEPTH - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobes_after_reset <= '0;
+    end else if (strobe_copy && !primed) begin
+      strobes_after_reset <= strobes_after_reset + 4'd1;
+    end
+  end
+
   // Compare narrow with the level
   always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_like <= 1'b0;
       s2_like <= 1'b0;
     end else begin
-      s1_like <= 30'(narrow_6) >= level_6 && narrow_over_6;
-      s2_like <= 30'(narrow_6) < level_6 && wide_over_6;
+      s1_like <= primed && 30'(narrow_6) >= level_6 && narrow_over_6;
+      s2_like <= primed && 30'(narrow_6) < level_6 && wide_over_6;
     end
   end
 
@@ -303,7 +319,11 @@ module ftrg_filter (
   assign sample = delay_line[6];
 
   // Number the samples on the outputs. The count starts PIPELINE_DEPTH below
-  // zero, so the first captured sample arrives here as sample 0.
+  // zero, so the first captured sample arrives here as sample 0. The sample
+  // that the peak finders take in the cycle of a timestamp write is numbered
+  // one below the next, as the first of the new numbering.
+  assign renumbered_timestamp = timestamp_value - 24'(PIPELINE_DEPTH + 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timestamp <= 24'(-PIPELINE_DEPTH);
@@ -314,12 +334,16 @@ module ftrg_filter (
     end
   end
 
-  // Flag each toggle of timestamp bit 23 by counting, never by renumbering
+  // Flag each toggle of timestamp bit 23 by counting, never by renumbering. A
+  // sample taken in the cycle of a timestamp write is the first of the new
+  // numbering, so the count goes on from its number.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_tick <= 1'b0;
+    end else if (timestamp_write) begin
+      age_tick <= strobe_copy && &renumbered_timestamp[22:0];
     end else begin
-      age_tick <= strobe_copy && !timestamp_write && &timestamp[22:0];
+      age_tick <= strobe_copy && &timestamp[22:0];
     end
   end
 

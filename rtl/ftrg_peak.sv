@@ -8,11 +8,14 @@ module ftrg_peak (
   input  logic        flag,
   input  logic [21:0] sample,
   input  logic [23:0] timestamp,
+  input  logic [23:0] renumbered_timestamp,
+  input  logic        age_tick,
   input  logic        run_enable,
   input  logic        discard,
   input  logic [23:0] area_min,
   output logic        record_valid,
-  output logic [63:0] record
+  output logic [63:0] record,
+  output logic [1:0]  record_age
 );
 
   localparam logic signed [25:0] ACCUMULATOR_MAX = 26'sh1FF_FFFF;
@@ -26,6 +29,8 @@ module ftrg_peak (
   logic [23:0]        start_timestamp;
   logic signed [25:0] accumulator;
   logic [10:0]        length;
+  logic [1:0]         region_age;
+  logic               starting;
 
   logic               taken;
   logic               drop;
@@ -57,16 +62,19 @@ module ftrg_peak (
   assign drop = discard | ~run_enable;
 
   // Track the open region. A discard may come in any cycle, so this flop is
-  // not behind the strobe gate.
+  // not behind the strobe gate. The sample taken in the cycle of a timestamp
+  // write follows the write, so its flag starts a new region.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_region <= 1'b0;
-    end else if (drop) begin
-      in_region <= 1'b0;
     end else if (strobe_copy) begin
       in_region <= taken;
+    end else if (drop) begin
+      in_region <= 1'b0;
     end
   end
+
+  assign starting = !in_region || discard;
 
   // Accumulate with saturation
   assign accumulator_next = 27'(accumulator) + 27'($signed(sample));
@@ -76,8 +84,8 @@ module ftrg_peak (
       start_timestamp <= '0;
       accumulator <= '0;
       length <= '0;
-    end else if (!in_region) begin
-      start_timestamp <= timestamp;
+    end else if (starting) begin
+      start_timestamp <= discard ? renumbered_timestamp : timestamp;
       accumulator <= 26'($signed(sample));
       length <= 11'd1;
     end else begin
@@ -89,6 +97,18 @@ module ftrg_peak (
       if (!length[10]) begin
         length <= length + 11'd1;
       end
+    end
+  end
+
+  // Count the toggles of timestamp bit 23 since the region's first sample, up
+  // to two. A region that starts on the toggling sample counts none.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_age <= '0;
+    end else if (strobe_copy && starting) begin
+      region_age <= '0;
+    end else if (age_tick && region_age != 2'd2) begin
+      region_age <= region_age + 2'd1;
     end
   end
 
@@ -120,8 +140,10 @@ module ftrg_peak (
   always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       record <= '0;
+      record_age <= '0;
     end else begin
       record <= {3'd0, length[10], area_low, area_high, width, area, start_timestamp};
+      record_age <= (age_tick && region_age != 2'd2) ? region_age + 2'd1 : region_age;
     end
   end
 

@@ -7,6 +7,7 @@ module ftrg_ring #(
   input  logic            rst_n,
   input  logic            s1_valid,
   input  logic [63:0]     s1_record,
+  input  logic [1:0]      s1_age,
   input  logic            age_tick,
   input  logic            timestamp_write,
   input  logic            lane_enable,
@@ -27,6 +28,10 @@ module ftrg_ring #(
   logic [3:0]  write_bank;
   logic [7:0]  write_row;
   logic [63:0] write_data;
+  logic [1:0]  pending_age;
+  logic [1:0]  offered_age;
+  logic        counted;
+  logic        expired;
   logic [10:0] written_since_tick;
   logic [10:0] fill_next;
   logic [10:0] since_next;
@@ -70,6 +75,17 @@ module ftrg_ring #(
     end
   end
 
+  // Age the held S1 with the toggles that pass while it waits
+  assign offered_age = pending ? pending_age : s1_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_age <= '0;
+    end else begin
+      pending_age <= (age_tick && offered_age != 2'd2) ? offered_age + 2'd1 : offered_age;
+    end
+  end
+
   // Check that the buffer never overflows. Regions are at least two samples
   // apart and the buffer waits at most one cycle.
   assign overrun = s1_valid && pending;
@@ -107,9 +123,13 @@ module ftrg_ring #(
 
   assign bank_write_data = write_data;
 
-  // Count writes and age the entries
+  // Count writes and age the entries. An S1 counts on the side of a toggle that
+  // its first sample is on, so one whose region spans a toggle counts before it
+  // and one that spans two is never valid, nor is any older entry.
+  assign counted = write_go && offered_age == 2'd0;
+  assign expired = write_go && offered_age == 2'd2;
   assign fill_next = (fill_count[10] || !write_go) ? fill_count : fill_count + 11'd1;
-  assign since_next = (written_since_tick[10] || !write_go) ? written_since_tick : written_since_tick + 11'd1;
+  assign since_next = (written_since_tick[10] || !counted) ? written_since_tick : written_since_tick + 11'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,7 +140,7 @@ module ftrg_ring #(
       if (write_go) begin
         write_pointer <= write_pointer + 10'd1;
       end
-      if (timestamp_write) begin
+      if (timestamp_write || expired) begin
         fill_count <= '0;
         written_since_tick <= '0;
       end else if (age_tick) begin

@@ -82,9 +82,11 @@ module ftrg_top #(
   logic         s2_like;
   logic [21:0]  sample;
   logic [23:0]  timestamp;
+  logic [23:0]  renumbered_timestamp;
   logic         age_tick;
   logic         s1_valid;
   logic [63:0]  s1_record;
+  logic [1:0]   s1_age;
   logic         s2_valid;
   logic [63:0]  s2_offer;
 
@@ -210,6 +212,7 @@ module ftrg_top #(
     .s2_like         (s2_like),
     .sample          (sample),
     .timestamp       (timestamp),
+    .renumbered_timestamp (renumbered_timestamp),
     .age_tick        (age_tick)
   );
 
@@ -221,11 +224,14 @@ module ftrg_top #(
     .flag         (s1_like),
     .sample       (sample),
     .timestamp    (timestamp),
+    .renumbered_timestamp (renumbered_timestamp),
+    .age_tick     (age_tick),
     .run_enable   (run_enable),
     .discard      (timestamp_write),
     .area_min     (24'd0),
     .record_valid (s1_valid),
-    .record       (s1_record)
+    .record       (s1_record),
+    .record_age   (s1_age)
   );
 
   ftrg_peak u_s2_peak (
@@ -236,11 +242,14 @@ module ftrg_top #(
     .flag         (s2_like),
     .sample       (sample),
     .timestamp    (timestamp),
+    .renumbered_timestamp (renumbered_timestamp),
+    .age_tick     (1'b0),
     .run_enable   (run_enable),
     .discard      (timestamp_write),
     .area_min     (s2_area_min),
     .record_valid (s2_valid),
-    .record       (s2_offer)
+    .record       (s2_offer),
+    .record_age   ()
   );
 
   // S1 ring
@@ -251,6 +260,7 @@ module ftrg_top #(
     .rst_n           (core_rst_n),
     .s1_valid        (s1_valid),
     .s1_record       (s1_record),
+    .s1_age          (s1_age),
     .age_tick        (age_tick),
     .timestamp_write (timestamp_write),
     .lane_enable     (lane_enable[0]),
