@@ -173,6 +173,8 @@ views: gds
 # The project's own checks cover what the signoff command does not measure. Each runs even when an
 # earlier one fails, and the target fails if any of them does.
 SIGNOFF_RUN_JOBS ?= 8
+# --record after a change that moves the main figures, to renew runs/signoff.csv
+SIGNOFF_RUN_ARGS ?=
 OWN_CHECKS = \
   "$(MAKE) --no-print-directory check-floorplan-routed" \
   "$(MAKE) --no-print-directory check-scan-shift" \
@@ -188,7 +190,7 @@ signoff:
 
 signoff-checks:
 	@failed=""; \
-	signoff run signoff/ftrg.toml -j $(SIGNOFF_RUN_JOBS) || failed="$$failed signoff"; \
+	signoff run signoff/ftrg.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_ARGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own check: $$check"; \
 	  $$check || failed="$$failed [$$check]"; \
@@ -324,7 +326,8 @@ check-reset-domains: synth
 ci-reset:
 	tb/run_reset_xcheck.sh
 
-# Cases of over 2^23 strobes, outside the signoff bench: R3 across the wrap, bit-23 ageing, S5 stall
+# Cases of over 2^23 strobes, outside the signoff bench: R3 across the wrap, bit-23 ageing, S5 stall,
+# an S1 across a toggle
 LONG_CASES_DIR ?= build/long_cases
 long-cases:
 	tb/long/run_long_cases.sh -o $(LONG_CASES_DIR)
