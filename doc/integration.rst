@@ -85,18 +85,21 @@ shift      40 ns        both clocks at 25 MHz with ``scan_en`` and ``test_mode``
 
 ``clk`` and ``pclk`` are asynchronous to each other. Each enters one clock tree of the
 block. The clock uncertainty of the specification is 3% of the period for setup and
-50 ps for hold on ``clk``, and 0.75 ns and 50 ps on ``pclk``.
+50 ps for hold on ``clk``, and 0.75 ns and 50 ps on ``pclk``. ``pclk`` may stop between
+APB accesses.
 
-``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low,
-asserted asynchronously and released through a synchronizer on their own clock, so
-you can drive them from any domain. No port accepts a transfer while the logic behind
-it is in reset.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and
+pass through a synchronizer on their own domain's clock, so you can drive them from
+any domain. Both act on that clock while it runs, in assertion as in release. A
+transfer can still complete at the first two clock edges after the pin falls, and the
+ports are idle from the third edge until the release. A reset asserted while its
+clock is stopped has no effect until the clock runs.
 
 =========== ============ ======================================================================
 reset       minimum      effect of this reset alone
 =========== ============ ======================================================================
-``rst_n``   100 ns       The whole core is cleared, configuration included, so ``run_enable`` is 0 afterwards and the core sends nothing until it is configured again. ``eb_valid`` is low and samples are ignored during the reset. Every APB access completes at once with ``pslverr`` high, no effect and ``prdata`` zero.
-``presetn`` 100 ns       The APB half is cleared and ``pready``, ``pslverr`` and ``prdata`` stay low. The core keeps running with its configuration.
+``rst_n``   100 ns       The whole core is cleared, configuration included, so ``run_enable`` is 0 afterwards and the core sends nothing until it is configured again. From the third ``clk`` edge after the fall until the release ``eb_valid`` is low and samples are ignored. Every APB access completes at once with ``pslverr`` high, no effect and ``prdata`` zero.
+``presetn`` 100 ns       The APB half is cleared. From the third ``pclk`` edge after the fall until the release ``pready``, ``pslverr`` and ``prdata`` are low. The core keeps running with its configuration.
 =========== ============ ======================================================================
 
 The 100 ns minimum (four ``pclk`` periods, 14 ``clk`` periods) holds with both clocks

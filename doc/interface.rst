@@ -32,7 +32,7 @@ pslverr          out   1      pclk    access rejected (core in reset)
 scan_en          in    1              scan shift enable, 0 in functional use
 test_mode        in    1              scan test mode, 0 in functional use
 scan_in          in    8              scan chain inputs
-scan_out         out   8              scan chain outputs, low in functional use
+scan_out         out   8              scan chain outputs; in functional use each carries the last flop of its chain and must be ignored
 ================ ===== ====== ======= =====================================================
 
 Sample stream
@@ -97,15 +97,17 @@ APB
 
 The slave follows APB3. An access starts in the first cycle of an access phase
 (``psel`` and ``penable`` high) with no access pending, and ends in the cycle in which
-``pready`` is high. ``pready``, ``pslverr`` and ``prdata`` are registered, so every access
-has at least one wait state; an access to a core register takes about three ``pclk``
-cycles more, through the bridge. ``prdata`` is zero except in the cycle that completes
-a read without error. Unmapped addresses read zero and ignore writes.
+``pready`` is high. ``pready``, ``pslverr`` and ``prdata`` are registered. Every register is
+in the core domain, behind the bridge, so an access has six or seven wait states at
+the rated clocks, and one while the core is in reset. ``prdata`` is zero except in the
+cycle that completes a read without error. Unmapped addresses read zero and ignore
+writes.
 
 While the APB side sees the core in reset, an access completes after its one wait
-state with ``pslverr`` high, no effect and ``prdata`` zero. During ``presetn`` the outputs are
-low, and an access phase that is still held when the reset ends is answered as a new
-access.
+state with ``pslverr`` high, no effect and ``prdata`` zero. An access pending when
+``presetn`` falls can still complete at the first two ``pclk`` edges. From the third edge
+until the release the outputs are low, and an access phase that is still held when the
+reset ends is answered as a new access.
 
 Register map
 ------------
@@ -185,7 +187,9 @@ APB access during the core reset                 completes after one wait state 
 APB access in the first cycles after the core    either completes with ``pslverr`` and no effect, or
 reset (until the APB side sees the release,      is performed; never half
 at most three ``pclk`` cycles)
-APB access during ``presetn``                      not answered; ``pready`` low
+APB access during ``presetn``                    completes if it is still pending at the first
+                                                 two ``pclk`` edges after the fall, else is not
+                                                 answered while ``pready`` stays low
 APB access phase held when ``presetn`` ends        answered as a new access
 core reset during a bridge transfer              the access completes with ``pslverr``; a write may
                                                  or may not have taken effect, whole or not at all

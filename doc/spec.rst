@@ -61,7 +61,8 @@ of the value ``V`` to the ``TIMESTAMP`` register renumbers the stream: the first
 sample whose strobe is captured after the write has timestamp ``V``, and the
 samples that the peak finders have not yet taken are numbered back from ``V``.
 A sample that the peak finders take in the cycle in which the write acts is one of
-these, with timestamp ``V - 12``.
+these, with timestamp ``V - 12``. A strobe captured in the cycle of the write may
+count on either side of it.
 
 Every data register of the sum, filter and peak path advances exactly when its
 unit's registered copy of ``smp_strobe`` is high. Latency is therefore counted in
@@ -314,10 +315,13 @@ No configuration register is behind a strobe or ready_q clock gate, so a write i
 never lost. ``run_enable`` resets to 0, so an unconfigured core sends nothing. The
 lane limits (drift window, S1 width and area limits, area-ratio bounds,
 ``mult_max`` and ``pileup_window``) are written to shadow registers and take effect
-together on a write to ``APPLY``. Width fields hold the width minus one, so they cannot
-hold an out-of-range value. A change of ``ratio``, the thresholds or
-``s2_area_min`` takes effect at the next sample that the filter or the peak finder
-takes. A change of a pedestal or the mask takes effect at the next strobe captured.
+together on a write to ``APPLY``. The filter width fields (``NARROW_WIDTH`` and
+``WIDE_WIDTH``) hold the width minus one, so they cannot hold an out-of-range value.
+The ``S1_WIDTH`` fields hold the widths themselves. A change of ``ratio``, the
+thresholds, ``s2_area_min`` or ``run_enable`` takes effect at the next sample that the
+filter or the peak finder takes, which is one of the last 12 samples captured before
+the write. Which one is not specified. A change of a pedestal or the mask takes effect
+at the next strobe captured.
 
 Clocks
 ------
@@ -380,15 +384,19 @@ other's reset as a level through a two-flop synchronizer and acts on its own edg
 
 Core reset alone (``rst_n``)
     Clears the whole core: configuration (so ``run_enable`` is 0), timestamp,
-    filters, open regions, ring, queue, search, output and counters. ``eb_valid`` is
-    low during the reset and samples are ignored. The APB half sees the core reset
+    filters, open regions, ring, queue, search, output and counters. A record can
+    still be sent at the first two ``clk`` edges after ``rst_n`` falls. From the third
+    edge until the release ``eb_valid`` is low and samples are ignored. The APB half
+    sees the core reset
     level and completes every access, and any pending one, at once with ``pslverr``
     high, no effect and ``prdata`` zero. When the core leaves reset it takes the
     synchronized request as acknowledged without performing it.
 
 APB reset alone (``presetn``)
     Clears the APB half: the request toggle, the pending access and the outputs.
-    ``pready``, ``pslverr`` and ``prdata`` stay low during the reset. The core keeps
+    An access pending when ``presetn`` falls can still complete at the first two
+    ``pclk`` edges. From the third edge until the release ``pready``, ``pslverr`` and
+    ``prdata`` are low. The core keeps
     running with its configuration. While the core sees the APB reset level it copies
     the synchronized request to the acknowledge without an access, so the cleared
     request is never taken for a new write.
