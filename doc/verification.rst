@@ -168,7 +168,7 @@ apb_reset    0.6 s  8        R8, R20, S3   ``presetn`` in mid-traffic with no ef
                                            ports, then both resets. Before that, ``presetn`` alone after each of
                                            twelve ``TIMESTAMP`` writes, 27.1 ns later at each step, with strobes
                                            running, then ``TIMESTAMP`` read back.
-reset_sweep  1.1 s  31       R8, R13, S3   Both resets at 100 ns from a random state (random strobes and
+reset_sweep  1.1 s  10       R8, R13, S3   Both resets at 100 ns from a random state (random strobes and
                                            ``eb_ready``), alone and together. Each reset in each ``clk`` cycle of a
                                            bridge write over about 340 ns (48 offsets each), with the register read
                                            back whole old or whole new. A core reset in each of 56 cycles around
@@ -355,26 +355,22 @@ the request can reach it, and the bench requires ``pslverr``.
 Numbering and ageing steps
 --------------------------
 
-Three steps hold the numbering of the samples after a core reset and at a timestamp
-write, and the side of a bit-23 toggle on which an S1 counts. Each fails on the RTL of
-release 1.1 (``a652b14``), which numbered the cleared pipeline stages as samples, lost
-the region on the sample of a timestamp write, and counted an S1 when it was written.
-The RTL passes each step.
+Three bench steps and one long case hold the numbering of the samples after a core
+reset and at a timestamp write, and the side of a bit-23 toggle on which an S1 counts.
 
 ============ =============================================== ==============================================
-run          step                                            result on the release 1.1 RTL
+run          step                                            what must hold
 ============ =============================================== ==============================================
-core_reset   first strobes after a core reset at             ``drift got 18 expected 10``
-             ``s1_threshold`` -1
-filter       ``TIMESTAMP`` write among regions of one        ``record 6 after the write among strobes fits
-             sample, on a sample that starts an S1           no outcome``, ``s2_ts got 5921359 expected
-                                                             5921358``
-wrap         the same, on a sample that starts an S2         ``record 8 after the write among strobes fits
-                                                             no outcome``, ``s2_ts got 5921360 expected
-                                                             5921359``
-span23       S1 region across the toggle at 0x800000         ``STATUS`` 0x1 against 0x0 after the next
-                                                             toggle, multiplicity 1 against 0 (``drift`` 5,
-                                                             ``s1_area`` 41,000)
+core_reset   first strobes after a core reset at             one S1 on samples 0 to 9, paired with the S2
+             ``s1_threshold`` -1, where a sum of zero is     on sample 10 at ``drift`` 10
+             S1-like
+filter       ``TIMESTAMP`` write among regions of one        the records and counts of one single sample
+             sample, acting on a sample that starts an S1    ``k``, numbered ``V - 12``, on which the write
+                                                             acts
+wrap         the same, acting on a sample that starts an S2  as for filter
+span23       S1 region across the toggle at 0x800000         fill count 1 after that toggle and 0 after the
+                                                             next, multiplicity 0 for an S2 2^24 + 5
+                                                             samples after the S1's first sample
 ============ =============================================== ==============================================
 
 Mutants
