@@ -65,16 +65,20 @@ cycle. Which of the first strobes after the release are captured depends on the 
 synchronizer, so the bench then checks that ``SAMPLES`` equals ``TIMESTAMP`` and that both
 are at most four below the number of strobes driven since ``rst_n`` rose.
 
-A case can also end with a ``TIMESTAMP`` write made while a strobe comes in every cycle.
-The cycle in which the write acts is hidden behind the bridge, so the sample ``k`` that
-the peak finders take in that cycle is not known. The generator runs the model once for
-each first captured sample ``k + 12`` that the access allows, with sample ``k`` numbered
-``V - 12`` and every region that ends before ``k`` written or queued before the write.
-Each run gives one outcome: the records after those common to all, and the values of the
-registers read at the end. The bench keeps the outcomes whose first captured sample lies
-within two strobes of the access, as it saw it, drops each outcome that a record or a
-read contradicts, and fails when none is left. The records and counts must therefore all
-be those of one single ``k``.
+A case can also end with a ``TIMESTAMP`` or ``CTRL`` write made while a strobe comes in
+every cycle. The cycle in which the write acts is hidden behind the bridge, so the first
+sample ``k`` that the peak finders take after the write is not known. After a
+``TIMESTAMP`` write, ``k`` is numbered ``V - 12`` and is the twelfth sample before the
+first one captured after the write, and every region that ends before ``k`` counts as
+written or queued before the write. After a ``CTRL`` write, ``k`` is the first sample
+taken with the new ``run_enable``, and it can be any of the 12 samples before the first
+one captured after the write. The generator runs the model once for each ``k`` that the
+access allows. Each run gives one outcome: the records after those common to all, the
+values of the registers read at the end, and the first captured samples after the write
+that fit its ``k`` (one for a ``TIMESTAMP`` write, 12 for a ``CTRL`` write). The bench
+keeps the outcomes that allow a first captured sample within two strobes of the access,
+as it saw it, drops each outcome that a record or a read contradicts, and fails when none
+is left. The records and counts must therefore all be those of one single ``k``.
 
 Timing independence
 -------------------
@@ -98,11 +102,11 @@ one APB access, including the bridge                    64 cycles (the bench fai
 
 The checks are these:
 
-* A write to a filter width, ``RATIO``, a threshold, ``S2_AREA_MIN`` or ``CTRL`` is made
-  with the strobe stopped for 24 cycles on each side and with every stream at its
-  pedestal for 300 samples before and 64 after. The model is run twice, with the write
-  taking effect at the sample where the strobe stopped and 32 samples earlier, and both
-  runs must give the same regions.
+* A write to a filter width, ``RATIO``, a threshold, ``S2_AREA_MIN`` or ``CTRL``, other
+  than a write among strobes, is made with the strobe stopped for 24 cycles on each side
+  and with every stream at its pedestal for 300 samples before and 64 after. The model
+  is run twice, with the write taking effect at the sample where the strobe stopped and
+  32 samples earlier, and both runs must give the same regions.
 * A pedestal, mask or ``TIMESTAMP`` write is made with the strobe stopped, so it takes
   effect at the next captured strobe exactly. Such writes may fall inside a pulse.
 * For each search the ring is evaluated at the earliest start without overwrites and at
@@ -219,9 +223,13 @@ wrap         0.8 s  63       R3, S4        Twenty queued S2s made stale by a tim
                                            S1 at 0x000100 and an S2 about 5,000 samples later behind a timestamp
                                            write. Last, the same write among regions of one sample as in the
                                            filter run, which here acts on a sample that starts an S2.
-baseline     0.2 s  2        R5, R14       10,000 samples at pedestal, then a pair with the S1 width pinned by the
+baseline     0.2 s  3        R5, R14       10,000 samples at pedestal, then a pair with the S1 width pinned by the
                                            lane limits. A large S1 alone gives no record, and an S1 followed by an S2
-                                           at short drift gives one record.
+                                           at short drift gives one record. Last, with ``run_enable`` at 0 and open
+                                           lane limits, a ``CTRL`` write of 1 among strobes 150 samples into a run of
+                                           400 S1-like samples. The S1 must start on the sample on which the write
+                                           acts, as the drift and ``s1_area`` of the record of the S2 on its tail
+                                           show, and ``S1_COUNT`` must read 4.
 ============ ====== ======== ============= ==========================================================================
 
 The edge tests hold each limit to one value on each side of each edge. An area window
@@ -379,17 +387,15 @@ Mutants
 ``signoff run signoff/ftrg.toml --only bench,coverage,mutants`` runs the twelve runs
 against mutants of the RTL, and ``--seed 2`` and ``--seed 3`` draw other sets. The bars
 are 85% of the 30 mutants drawn over all modules and 70% of the 20 in control logic.
-``signoff`` judges the default draw, in ``make ci`` and in ``make signoff``, and in run 20
-it caught 29 of 30 and 19 of 20, as in the first row below. The ``--seed 2`` and
-``--seed 3`` draws are run by hand, and the shortfall of the ``--seed 3`` draw stands in
-``signoff/pending``.
+``signoff`` judges the default draw, in ``make ci`` and in ``make signoff``. The ``--seed 2``
+and ``--seed 3`` draws are run by hand. On this bench and RTL all three meet the bars.
 
 ========= ========================== ========================== ==========
 draw      all modules                control logic              time
 ========= ========================== ========================== ==========
-default   29 of 30 (one set aside)   19 of 20                   256 s
-seed 2    30 of 30 (two set aside)   17 of 20                   261 s
-seed 3    25 of 30, below the bar    18 of 20                   345 s
+default   29 of 30 (one set aside)   19 of 20                   168 s
+seed 2    30 of 30 (two set aside)   18 of 20                   167 s
+seed 3    26 of 30                   18 of 20                   247 s
 ========= ========================== ========================== ==========
 
 The steps below were added for mutants that an earlier bench let through.
@@ -411,6 +417,8 @@ search start flag without reset                      reset_sweep, core reset aro
 bit 4 of the stale count lost on a pop               wrap, twenty S2s made stale by one write
 ``SEARCH_CYCLES`` loaded with every new span         backpressure, a shorter search after the held one
 lane 0's finished flag set at the start of a search  ring, 1,022 S1s after a timestamp write
+S1 finder's ``run_enable`` stuck at 1 on the flag    baseline, ``run_enable`` set among strobes in the
+                                                     middle of an S1-like run
 ==================================================== ===================================================
 
 The last step of the ring run empties the ring with a timestamp write and then writes
@@ -422,6 +430,16 @@ read, and the record then gives a multiplicity of 1,021 against 1,022. The gener
 checks the write pointer and the fill count at the start of that search and refuses the
 case if either is not as intended.
 
+The last step of the baseline run clears ``run_enable`` with the strobe stopped and then
+sets it among strobes, 150 samples into a run of 400 samples at 6,000 that are S1-like
+at ``N`` = 1, ``M`` = 16 and ``ratio`` 8. The run ends on a tail at 200 whose first 15
+samples are S2-like, so the S2 starts on the sample that ends the S1, and its record
+gives the S1's start as the drift and its area as ``s1_area``. The write can act on 89
+samples, each of which gives one outcome. On the RTL the bench keeps 50 of them after
+the access and one after the record. A finder that takes the flags while ``run_enable``
+is 0 keeps the region open from the first sample of the run, and its record fits no
+outcome (drift 400 against at most 264).
+
 The mutants below survive, for the reasons given with each.
 
 * The S2 area operand loaded in every cycle. The queue's read register changes only on a
@@ -432,10 +450,6 @@ The mutants below survive, for the reasons given with each.
   364 cycles after its timer saturates, so bits below 9 can never show and the next few
   seldom do. A search whose last read came within a few cycles of the end of its hold
   would be needed, and the start of a search is not specified to the cycle.
-* The bit-23 toggle flag never raised (the age tick stuck at 0 in the seed 2 control
-  draw). A toggle that can drop entries comes 2^23 strobes after the last timestamp
-  write, which no bench run reaches within 40 s. The long case ageing23 fails on it, as
-  the table of faulty copies under Long cases shows.
 * The ring's copy of the lane phase stuck or inverted, or the write pointer bit of its
   comparison stuck. The copy only chooses the turn in which a ring write takes its bank.
   A lane whose turn is taken waits, and then skips one of its oldest rows, which that
@@ -584,12 +598,15 @@ Not covered
   into the other domain ends on a synchronizer.
 * ``SEARCH_CYCLES`` after held cycles is only checked to be non-zero, except at its
   saturated value.
-* The write among strobes acts, with the seeds of the filter and wrap runs, on a sample
-  that starts an S1 and on one that starts an S2. No other position is aimed at, and
-  the regions there are one sample wide, so the area of a longer region that starts on
-  that sample is not checked.
+* The ``TIMESTAMP`` write among strobes acts, with the seeds of the filter and wrap runs,
+  on a sample that starts an S1 and on one that starts an S2. No other position is aimed
+  at, and the regions there are one sample wide, so the area of a longer region that
+  starts on that sample is not checked. The ``CTRL`` write among strobes in the baseline
+  run checks the start and area of such a region for an S1 only.
 * An S1 region of over 2^23 samples, whose first sample comes before the toggle before
   last and which empties the ring when it is written, is in the model but in no case.
+  Nor is an S1 that waits in the ring's one-word buffer while a toggle passes, or one
+  whose region ends on the toggling sample.
 * An S1 that ends within four samples of a toggle of bit 23 is refused in the bench
   cases. The long cases allow it, because the fill count after the write and the toggle
   does not depend on which of the two the ring takes first.

@@ -223,7 +223,7 @@ class ReadyThread:
 class Op:
     __slots__ = ("kind", "address", "data", "start_lo", "start_hi", "end_hi", "expect",
                  "mask", "error", "which", "offset_ps", "length_ps", "extra",
-                 "index", "segment", "through", "bound", "hold", "first_captured")
+                 "index", "segment", "through", "bound", "hold", "acting")
 
     def __init__(self, kind, **fields):
         self.kind = kind
@@ -351,9 +351,9 @@ class Case:
         return self._op("figures", duration=4 * APB_MAX)
 
     def write_window(self, address, data):
-        """A TIMESTAMP write made while strobes run. The generator gives an outcome
-        for each sample at which the write can act, and the bench keeps those that
-        fit the access and what comes out."""
+        """A TIMESTAMP or CTRL write made while strobes run. The generator gives an
+        outcome for each sample at which the write can act, and the bench keeps those
+        that fit the access and what comes out."""
         return self._op("write_window", address=address, data=data)
 
     def choice_wait(self, deadline):
@@ -611,15 +611,18 @@ def analyse_segment(case, segment):
 
     for op in segment.ops:
         if op.kind == "write_window":
-            # Sample k, the one that the peak finders take as the write acts, is
-            # RENUMBER_DEPTH before the first sample captured after the write
+            # Sample k is the first that the peak finders take with the new value
             if segment.index != 0:
                 raise GenerationError("%s: a write among strobes after a core reset" % name)
             value = registers.write(op.address, op.data)
-            sample = op.first_captured - RENUMBER_DEPTH
-            if op.address != m.TIMESTAMP or sample < 1:
+            sample = op.acting
+            if op.address not in (m.TIMESTAMP, m.CTRL) or sample < 1:
                 raise GenerationError("%s: a write among strobes that the generator cannot "
                                       "place" % name)
+            if op.address == m.CTRL:
+                changes.append({"kind": "register", "sample": sample, "address": m.CTRL,
+                                "value": value, "staged": False})
+                continue
             changes.append({"kind": "timestamp", "sample": sample,
                             "value": value - RENUMBER_DEPTH, "staged": False})
             changes.append({"kind": "discard", "sample": sample, "staged": False})
@@ -1036,9 +1039,10 @@ def held_search(name, segment, op):
 
 
 def analyse_choices(case, windows):
-    """Analyse a case with a write among strobes once for each first captured sample
-    that the write's access allows. Records common to every outcome are expected as
-    usual, and the rest of each outcome goes to the bench as one choice."""
+    """Analyse a case with a write among strobes once for each sample k on which the
+    write's access allows it to act. Records common to every outcome are expected as
+    usual, and the rest of each outcome goes to the bench as one choice, with the
+    first captured samples after the write that fit k."""
     if len(windows) != 1:
         raise GenerationError("%s: more than one write among strobes" % case.name)
     window = windows[0]
@@ -1050,9 +1054,13 @@ def analyse_choices(case, windows):
     cycles = case.smp.cycles
     first = sum(1 for cycle in cycles if cycle < window.start_lo - 2)
     last = min(sum(1 for cycle in cycles if cycle <= window.end_hi + 2), len(cycles) - 1)
+    # A timestamp write acts on the sample RENUMBER_DEPTH before the first captured
+    # after it, and a CTRL write on any of the RENUMBER_DEPTH before that one
+    spread = 0 if window.address == m.TIMESTAMP else RENUMBER_DEPTH - 1
     outcomes = []
-    for captured in range(first, last + 1):
-        window.first_captured = captured
+    for acting in range(first - RENUMBER_DEPTH, last - RENUMBER_DEPTH + spread + 1):
+        captured = acting + RENUMBER_DEPTH - spread
+        window.acting = acting
         for op in case.ops:
             if op.kind == "choice_read":
                 op.expect = None
@@ -1068,7 +1076,8 @@ def analyse_choices(case, windows):
     while all(len(records) > fixed for records in lists) and len(
             set(records[fixed] for records in lists)) == 1:
         fixed += 1
-    choice = {"fixed": fixed, "first": first, "last": last,
+    choice = {"fixed": fixed, "spread": spread,
+              "first": first - RENUMBER_DEPTH, "last": last - RENUMBER_DEPTH + spread,
               "outcomes": [(captured, segments[-1].records[fixed:], reads)
                            for captured, segments, reads in outcomes]}
     return outcomes[len(outcomes) // 2][1], choice
@@ -1098,7 +1107,8 @@ def encode(case, segments, choice=None):
     if choice:
         words.append(word(EXP, E_CHOICE, len(choice["outcomes"])))
         for captured, records, reads in choice["outcomes"]:
-            words.append(word(EXP, E_OUTCOME, captured, len(records), len(reads)))
+            words.append(word(EXP, E_OUTCOME, captured, len(records), len(reads),
+                              choice["spread"]))
             for record in records:
                 words.append(word(EXP, E_RECORD) | record)
             for address, value in reads:
@@ -1285,7 +1295,37 @@ def run_baseline():
     s2_pulse(case, 400, 200)
     quiet(case, 400)
     final_checks(case)
+    enable_in_s1(case)
     return case
+
+
+def enable_in_s1(case, lead=150):
+    """run_enable set while a strobe comes in every cycle, 150 samples into a run of
+    400 S1-like samples at 6,000. The S1 region starts on the sample k on which the
+    write acts and ends on a tail at 200, whose first 15 samples are S2-like. The S2's
+    record gives the S1's timestamp and area as drift e - k and s1_area 6,000 (e - k),
+    with e the first sample of the tail."""
+    settings = {
+        "narrow": 1, "wide": 16, "ratio": 8, "s1_threshold": 2000, "s2_threshold": 5000,
+        "s2_area_min": 1000, "drift": (0, 0x7FFFFF), "width": (0, 1023), "area": (0, 0xFFFFFF),
+        "area_ratio": (0, 255), "mult_max": 0x7FF, "pileup": 0,
+    }
+    case.control_at_stream()
+    settle(case, [(m.CTRL, 0)] + filter_writes(settings) + lane_writes(settings),
+           "run_enable off, open lane limits")
+    case.phase("400 S1-like samples, run_enable set among them")
+    begin = case.smp.cycle
+    case.smp.segment(400, 6000)
+    case.smp.segment(40, 200)
+    case.at(begin + lead)
+    case.write_window(m.CTRL, 1)
+    quiet(case, 300)
+    deadline = case.control_at_stream(QUIET) + 3 * (SEARCH_MAX + 40)
+    case.choice_wait(deadline)
+    case.note("counts after run_enable")
+    for address in (m.CTRL, m.S1_COUNT, m.S2_COUNT, m.RECORDS, m.SAMPLES, m.STATUS,
+                    m.TIMESTAMP):
+        case.choice_read(address)
 
 
 def physics_traffic(case, rng, samples, pair_share=0.5, s2_gap=(300, 900), s1_rate=0.5,
@@ -2446,7 +2486,7 @@ def main():
         path, count = write_case(case, segments, arguments.out, choice)
         if choice:
             sizes = [len(records) for _, records, _ in choice["outcomes"]]
-            print("  write among strobes: %d outcomes, first captured sample %d to %d, %d "
+            print("  write among strobes: %d outcomes, acting on sample %d to %d, %d "
                   "common records, %d to %d more" % (len(sizes), choice["first"],
                                                      choice["last"], choice["fixed"],
                                                      min(sizes), max(sizes)))
