@@ -121,28 +121,43 @@ foreach pin $hold_pins {
 puts "[expr {[llength $delayed] / 2}] hold pins to delay: [lmap {pin cell} $delayed {list [get_full_name $pin] $cell}]"
 puts "[llength $refused] hold pins left: $refused"
 
-# Find register clock pins that hang on a long trunk net
+# Find register clock pins that hang on a long trunk net or a long leaf net
 # The tree builder left u_input.pedestal[349] on a level-6 net of 378 um that also feeds five leaf
 # buffers, and its clock pin saw 178 ps of slew at the slow corner and 152.7 ps at the typical one,
 # against sign-off's 150 ps (run 18). A register pin on a net that drives clock buffers, with a slow
-# slew over 0.16 ns, gets a leaf buffer of its own beside it.
+# slew over 0.16 ns, gets a leaf buffer of its own beside it. On run 24's layout a leaf buffer of
+# drive 4 fed eight registers of u_search.operand[1] spread over 310 um, at 275 ps slow and 171 ps
+# typical. A leaf net with such a pin gets the drive-16 buffer as its driver (107 ps slow there).
 set fix_clock_slew 0.16
 set clock_leaves {}
+set clock_drivers {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $fix_clock_slew} {
     continue
   }
+  set net [get_nets -of_objects $pin]
   set trunk 0
-  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+  foreach other [get_pins -quiet -of_objects $net -filter "direction == input"] {
     if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $other] ref_name]]} {
       set trunk 1
     }
   }
   if {$trunk} {
     lappend clock_leaves $pin
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [$driver instance]
+    set name [get_full_name $inst]
+    if {[lsearch {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [get_property $inst ref_name]] >= 0
+        && [lsearch $clock_drivers $name] < 0} {
+      lappend clock_drivers $name
+      dict set weak $name sg13g2_buf_16
+    }
   }
 }
 puts "[llength $clock_leaves] register clock pins to buffer: [lmap pin $clock_leaves {get_full_name $pin}]"
+puts "[llength $clock_drivers] clock leaf buffers to upsize: $clock_drivers"
 
 # Resize and insert within incremental global routing
 remove_fillers
