@@ -218,25 +218,25 @@ against its real load.
 The main view (library ``ftrg_top_CORNER``) gives the late clock to output delay. The
 early view (library ``ftrg_top_CORNER_early``) is a copy of it, except that its clock to
 output arcs carry the early delay of the launch path, clock tree included (0.903 to
-0.905 of the late delay in run 22). Each clock to output table is anchored at the
+0.905 of the late delay in run 25). Each clock to output table is anchored at the
 sign-off arrival at the SDC's 10 fF load, early values rounded down and late ones up.
 Where your timer, which drives an input into the lumped pin capacitance, would see an
-input arrive earlier than sign-off does through the routed net (at most 0.71 ps), the
+input arrive earlier than sign-off does through the routed net (at most 0.37 ps in run
+25), the
 arc carries that difference, so the views are never optimistic.
 
 The clock tree paths give the mean clock latency from the pin to the block's
 registers, scaled by 0.95 (min) and 1.05 (max). The SRAMs are left out of the mean.
 Every port budget counts from that mean, so you balance the chip's clock to it. The
-values of release 1.1 (run 23, whose views are byte-equal to run 22's; release 1.0 in
-parentheses):
+values of release 1.2 (run 25; release 1.0 in parentheses):
 
 ======== ======= ========================= =========================
 clock    corner  min_clock_tree_path       max_clock_tree_path
 ======== ======= ========================= =========================
-``clk``  slow    2.908 ns (2.667 ns)       3.214 ns (2.948 ns)
-``pclk`` slow    0.395 ns (0.400 ns)       0.437 ns (0.442 ns)
-``clk``  fast    1.306 ns (1.248 ns)       1.443 ns (1.380 ns)
-``pclk`` fast    0.169 ns (0.171 ns)       0.187 ns (0.189 ns)
+``clk``  slow    2.830 ns (2.667 ns)       3.127 ns (2.948 ns)
+``pclk`` slow    0.463 ns (0.400 ns)       0.511 ns (0.442 ns)
+``clk``  fast    1.267 ns (1.248 ns)       1.400 ns (1.380 ns)
+``pclk`` fast    0.195 ns (0.171 ns)       0.216 ns (0.189 ns)
 ======== ======= ========================= =========================
 
 Reading the models
@@ -299,19 +299,19 @@ they are not compared.
 
 The comparison allows 0 ps on the optimistic side, where a view would show more slack
 than sign-off, and 20 ps on the pessimistic side. Differences are taken to the 10 fs step
-in which the views give their delays. The worst differences in run 23 (model slack minus
+in which the views give their delays. The worst differences in run 25 (model slack minus
 sign-off slack, ``make check-views``):
 
 ============== ================ ================ ================ ================
 corner         input setup      input hold       output setup     output hold
 ============== ================ ================ ================ ================
-slow           -0.23 ps         -0.15 ps         -0.01 ps         -0.45 ps
-fast           -0.26 ps         -0.13 ps         -0.01 ps         -0.58 ps
+slow           -0.42 ps         -0.16 ps         -0.01 ps         -0.78 ps
+fast           -0.09 ps         -0.13 ps         -0.01 ps         -0.74 ps
 ============== ================ ================ ================ ================
 
 Release 1.0's views gave the outputs 5 to 14 ps later than sign-off on early and late
 paths alike, because the output load was counted twice, so output hold through them
-was up to 13 ps optimistic; the check of 1.1 fails those views on 7 hold items.
+was up to 13 ps optimistic, and the check fails those views on 7 hold items.
 ``--selftest`` shows each item failing on a broken copy of the views, among them copies
 with a single setup, hold or clock to output arc moved by 100 ps and an early view
 15 ps late at an output.
@@ -321,7 +321,7 @@ Estimates
 
 The SRAM timing comes from the kit's Liberty views of the six macros. The fast-corner
 SRAM views are characterized at -55 C against -40 C for the cells. Power is given at
-the typical corner only (73.51 mW on the workload in release 1.1, run 23, and 88.93 mW in release 1.0)
-and is an estimate,
+the typical corner only (73.54 mW on the workload in release 1.2, run 25, and 88.93 mW in
+release 1.0) and is an estimate,
 because the SRAM power of that figure rests on the kit's typical view alone. LVS treats
 the SRAMs as black boxes.

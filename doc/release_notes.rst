@@ -1,15 +1,116 @@
 Filefish-TRG release notes
 ==========================
 
-Two releases of ``ftrg_top``, the S1/S2 pairing trigger core, hardened flat on IHP
+Three releases of ``ftrg_top``, the S1/S2 pairing trigger core, hardened flat on IHP
 SG13G2 at 140 MHz with six kit SRAMs inside the outline fixed at RTL freeze (die
-1,285.92 um by 2,057.47 um). Release 1.1 is the current one. How to place, feed and time
+1,285.92 um by 2,057.47 um). Release 1.2 is the current one. How to place, feed and time
 the block is given in the integration notes (``doc/integration.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 mends three defects of the release 1.1 RTL, with the constraints and every
+target of release 1.1. Every figure below comes from run 25: one ``make signoff
+SIGNOFF_RUN_ARGS=--record`` from a fresh clone of ``15b7977`` into an empty build folder,
+then ``signoff run signoff/ftrg.toml --release`` on that build from a fresh clone of
+``ebfa55b`` (``runs/25_release.rst``). The first layout of the mended RTL is run 24
+(``runs/24_rtl_freeze.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+================================================ ============================================
+change                                           what release 1.1 did
+================================================ ============================================
+After a core reset only captured samples reach   At a negative ``s1_threshold`` the eight
+the peak finders.                                stages that the reset clears were taken as
+                                                 S1-like samples -8 to -1, so the first S1
+                                                 started 8 samples early.
+The sample that the peak finders take in the     A write made among strobes lost the region
+cycle of a ``TIMESTAMP`` write belongs to the    that ended on that sample and the one that
+new numbering (``V - 12``): a region that ends   started on it, and a longer region started
+on it is discarded and a set flag on it starts   one sample late.
+a region.
+An S1 counts on the side of a bit-23 toggle      An S1 across a toggle counted after it,
+that its first sample is on; one that counts     stayed valid to the toggle after next and
+before the previous toggle empties the ring.     could alias into a drift window.
+The fix stage gives a leaf clock net with a      (The rule covered only register pins on
+register pin over 0.16 ns at the slow corner     nets that drive clock buffers.)
+the drive-16 buffer as its driver.
+================================================ ============================================
+
+Users of release 1.1 see the first change only at a negative ``s1_threshold``, the second
+only for ``TIMESTAMP`` writes made while strobes run, and the third only for S1 regions
+that cross a toggle of timestamp bit 23. The ports, registers and timing budgets are
+unchanged. The testbench has new steps in its core_reset, filter, wrap and baseline runs
+and a fourth long case, span23, and ``tb/ftrg_tb.sv`` and ``tb/long/`` are no longer among
+the locked files. The documents now state that both resets act on their own clock in
+assertion as well as release, that ``scan_out`` carries its chain in functional use, the
+``S1_WIDTH`` encoding and the APB wait states, and the rules that were missing.
+
+Results
+~~~~~~~
+
+=================================== ========================= =========================
+figure                              release 1.1 (run 23)      release 1.2 (run 25)
+=================================== ========================= =========================
+sign-off                            SIGNOFF PASS, 30 checks;  SIGNOFF PASS, 29 checks
+                                    also with ``--release``   and the figures recorded;
+                                                              SIGNOFF PASS, 30 checks,
+                                                              with ``--release``
+first synthesis                     34,694 cells              34,956 cells
+power on the workload, typical      73.51 mW                  73.54 mW (goal 80.0)
+clock network (tree and gates)      23.15 mW                  23.34 mW
+cell area, utilization              822,235 um2, 52.1%        824,661 um2, 52.2%
+wire length                         3,381,875 um              3,331,994 um
+setup, func, slow                   +0.180 ns                 +0.325 ns
+setup, typical and fast             +1.374 ns, +1.684 ns      +1.421 ns, +1.734 ns
+hold, slow, typical, fast           +0.163, +0.124, +0.033 ns +0.147, +0.101, +0.036 ns
+recovery, func, slow                +1.070 ns                 +0.906 ns
+clock slew                          115.3 ps                  96.9 ps (limit 150)
+static IR drop, VDD and VSS         0.166%, 0.283%            0.180%, 0.197%
+DRC, LVS, antenna                   0 markers, clean, 0 nets  0 markers, clean, 0 nets
+throughput, full-ring search        1.0 set per strobe at     the same
+                                    100.05 MS/s; 512 cycles
+                                    with 2 lanes
+mutant draws: default, seed 2,      29, 30 and 25 of 30       29, 30 and 26 of 30
+seed 3 (all modules)
+=================================== ========================= =========================
+
+The own checks all pass: floorplan and scan targets with the SRAM capture rule, scan
+shift through the 8 chains, reset domains, four-state reset, the four long cases and the
+view checks (44 items, every port slack through the views within -0.78 ps and 0 ps of
+sign-off). A second build of the same stage inputs is equal to the release build at all
+19 stages through the hand-off views (``runs/25_compare.txt``).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Utilization is 52.2%, near the bottom of the 52 to 54% band.
+- ``u_bank[0]``'s SRAM clock pin has a leaf buffer of its own from the fix stage, so that
+  bank leads the registers by 0.54 ns at the slow corner rather than the planned 0.75 ns.
+- The lane, search and reduction clock gates open on the ``ready_q`` stall enables.
+- The S2 queue ages an S2 by the cycle in which it is queued, not by its first sample.
+- Power is given at the typical corner only, and is an estimate: the SRAM power rests on
+  the kit's typical view alone, and the activity comes from a run without cell delays.
+- LVS treats the SRAMs as black boxes. DRC density was not checked, and the kit's extra
+  rules are not run by ``signoff`` on a release of over 10,000 cells.
+- No typical-corner view and no shift-mode timing model are delivered.
+
+Not met or not run
+~~~~~~~~~~~~~~~~~~
+
+- No case drives an S1 region of over 2^23 samples, an S1 held in the ring's buffer
+  while a toggle passes, a region that ends on the toggling sample, or a longer region
+  that starts on the sample of a timestamp write.
+- Next savings, not taken: a search-active enable on the lane, search and reduction
+  clock gates (up to about 14 mW) and a gate for the configuration registers of
+  ``u_regs`` (about 4 mW).
 
 Release 1.1
 -----------
 
-Release 1.1 recovers power and area at 140 MHz in the same outline, with the RTL, the
+Release 1.1 (commit ``a652b14``) recovers power and area at 140 MHz in the same outline, with the RTL, the
 testbench and every target of release 1.0. Every figure below comes from run 23: one
 ``make signoff`` from a fresh clone of ``d1c04a2`` into an empty build folder, then
 ``signoff run signoff/ftrg.toml --release`` on that build (``runs/23_release.rst``). The

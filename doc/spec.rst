@@ -544,7 +544,7 @@ close Metal2 and Metal4 over the macro apart from a 1 um strip at its pin edge.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ddd22cf``. Any later change to ``rtl/`` needs a reason
+The RTL is frozen at commit ``f628575``. Any later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 Size
@@ -561,8 +561,8 @@ Measured performance
 
 The bench's ``workload`` run drives 30,000 samples at five strobes in seven ``clk``
 cycles with noise, masked streams, pile-up and 19 searches with an S1 written inside
-(``doc/verification.rst``). In the sign-off run of the release build (run 20,
-``runs/20_release.rst``), the bench gives these figures on the RTL at the 7.14 ns clock,
+(``doc/verification.rst``). In the sign-off run of the release build (run 25,
+``runs/25_release.rst``), the bench gives these figures on the RTL at the 7.14 ns clock,
 and the power check takes the run's activity to the routed layout:
 
 =============================== ================================================ ===========
@@ -571,14 +571,14 @@ figure                          result                                          
 sample sets per strobe          1.0 (``SAMPLES`` over the strobes driven)        1
 sample rate                     100.05 MS/s                                      100 MS/s
 full-ring search                512 cycles with 2 lanes (1,024 lane cycles)      512, 2
-power on the workload           73.51 mW, typical corner, from the run's         at most
-                                activity, in run 23 (88.93 mW in run 20; an      80.0 mW
+power on the workload           73.54 mW, typical corner, from the run's         at most
+                                activity (88.93 mW in release 1.0; an            80.0 mW
                                 estimate: the SRAM power rests on the kit's
                                 typical view alone)
 =============================== ================================================ ===========
 
 The same run passes on the synthesized and on the final netlist with cell delays
-(``gatesim`` in ``signoff``). Of run 23's power (equal to run 22's), 23.1 mW is in the clock network
-(37.7 mW in run 20), 37.4 mW in the flops and 4.4 mW in the six SRAMs; leakage is
-0.012 mW. The saving comes from the clock tree's leaf buffers and the SRAM clock advance
-(see Clock tree), with the RTL of release 1.0.
+(``gatesim`` in ``signoff``). Of run 25's power, 23.3 mW is in the clock network
+(37.7 mW in release 1.0), 37.5 mW in the flops and 4.4 mW in the six SRAMs; leakage is
+0.013 mW. The saving against release 1.0 comes from the clock tree's leaf buffers and
+the SRAM clock advance (see Clock tree).

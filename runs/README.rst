@@ -31,4 +31,5 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 22   1.1 candidate, --record      c02d9df    +0.180    0.000     +0.033    0        0     822,235 um2 cells, 52.1%; 73.51 mW; SIGNOFF PASS, 29 checks, figures recorded
 23   release build, --release     d1c04a2    +0.180    0.000     +0.033    0        0     822,235 um2 cells, 52.1%; 73.51 mW; SIGNOFF PASS, also with --release; two builds equal through the views
 24   RTL freeze, full sign-off    f628575    +0.325    0.000     +0.036    0        0     824,569 um2 cells; 73.51 mW; SIGNOFF FAIL on clock slew (171.4 ps) and record; make signoff of 84ec0cb stopped after the fix stage
+25   release build, --release     15b7977    +0.325    0.000     +0.036    0        0     824,661 um2 cells, 52.2%; 73.54 mW; SIGNOFF PASS, 29 checks, figures recorded; SIGNOFF PASS with --release; two builds equal through the views
 ==== ============================ ========== ========= ========= ========= ======== ===== ============
