@@ -100,9 +100,9 @@ Known limitations
 Not met or not run
 ~~~~~~~~~~~~~~~~~~
 
-- No case drives an S1 region of over 2^23 samples, an S1 held in the ring's buffer
-  while a toggle passes, a region that ends on the toggling sample, or a longer region
-  that starts on the sample of a timestamp write.
+- No case drives an S1 region of over 2^23 samples or a longer region that starts on
+  the sample of a timestamp write. Four long cases of S1s that end on the toggling
+  sample or one sample before it were added after run 25 and pass on the same RTL.
 - Next savings, not taken: a search-active enable on the lane, search and reduction
   clock gates (up to about 14 mW) and a gate for the configuration registers of
   ``u_regs`` (about 4 mW).

@@ -363,7 +363,7 @@ the request can reach it, and the bench requires ``pslverr``.
 Numbering and ageing steps
 --------------------------
 
-Three bench steps and one long case hold the numbering of the samples after a core
+Three bench steps and five long cases hold the numbering of the samples after a core
 reset and at a timestamp write, and the side of a bit-23 toggle on which an S1 counts.
 
 ============ =============================================== ==============================================
@@ -379,6 +379,9 @@ wrap         the same, acting on a sample that starts an S2  as for filter
 span23       S1 region across the toggle at 0x800000         fill count 1 after that toggle and 0 after the
                                                              next, multiplicity 0 for an S2 2^24 + 5
                                                              samples after the S1's first sample
+``end23_*``  S1 regions from 0x7FFFEC whose first clear      as for span23, with a second S1 from 0x800008
+             sample is 0x800000 or 0x7FFFFF, each also one   that stays valid through the next toggle
+             strobe later after reset
 ============ =============================================== ==============================================
 
 Mutants
@@ -529,7 +532,7 @@ the situations where another reading would give a different record.
 Long cases
 ----------
 
-Four cases need more than 2^23 strobes, so they run outside the ``signoff`` bench, whose
+Eight cases need more than 2^23 strobes, so they run outside the ``signoff`` bench, whose
 runs must end within 40 s together. You run them with ``make long-cases``, or with
 ``tb/long/run_long_cases.sh``, whose ``-o DIR`` moves the build from ``build/long_cases``.
 ``make ci`` runs that target, and ``make signoff`` runs it as one of its own checks.
@@ -541,41 +544,67 @@ by field and prints its progress. The script needs Verilator, python3 and ``PDK_
 and fails on a missing tool or file, a build error, a crash, a time-out or any
 difference.
 
-========== ======================================================== ========== =======
-case       what it covers                                           strobes    time
-========== ======================================================== ========== =======
-wrap24     R3: an S1 at 0x000100 and an S2 2^24 + 5,000 samples     16,784,660 12.4 s
-           later give multiplicity 0, while an S1 and an S2 on
-           either side of the wrap pair
-ageing23   the fill count at the two toggles of bit 23 after a      8,525,390  5.9 s
-           timestamp write: 1,024 stays 1,024, then drops to 305,
-           and ``ring_full`` clears
-stall_s5   S5: ``eb_ready`` low for 16,796,942 samples in           16,841,750 9.4 s
-           mid-search of a full ring, with S1s written during the
-           stall that alias into the drift window, gives a stale
-           record with multiplicity 0
-span23     an S1 region of 42 samples from 0x7FFFEC, across the     16,783,250 12.1 s
-           toggle at 0x800000, counts as written before it: the
-           fill count is 1 after that toggle and 0 after the next,
-           and an S2 at 0x7FFFF1, 2^24 + 5 samples after the S1's
-           first sample, gives multiplicity 0. Around the S2 one
-           strobe comes every 1,500 cycles, so its search ends long
-           before the toggle after next reaches the peak finders.
-========== ======================================================== ========== =======
+==================== ================================================== ========== =======
+case                 what it covers                                     strobes    time
+==================== ================================================== ========== =======
+wrap24               R3: an S1 at 0x000100 and an S2 2^24 + 5,000       16,784,660 10.8 s
+                     samples later give multiplicity 0, while an S1
+                     and an S2 on either side of the wrap pair
+ageing23             the fill count at the two toggles of bit 23        8,525,390  5.6 s
+                     after a timestamp write: 1,024 stays 1,024, then
+                     drops to 305, and ``ring_full`` clears
+stall_s5             S5: ``eb_ready`` low for 16,796,942 samples in     16,841,750 8.6 s
+                     mid-search of a full ring, with S1s written
+                     during the stall that alias into the drift
+                     window, gives a stale record with multiplicity 0
+span23               an S1 region of 42 samples from 0x7FFFEC, across   16,783,250 11.0 s
+                     the toggle at 0x800000, counts as written before
+                     it: the fill count is 1 after that toggle and 0
+                     after the next, and an S2 at 0x7FFFF1, 2^24 + 5
+                     samples after the S1's first sample, gives
+                     multiplicity 0. Around the S2 one strobe comes
+                     every 1,500 cycles, so its search ends long before
+                     the toggle after next reaches the peak finders.
+end23_on             an S1 region from 0x7FFFEC whose first sample      16,783,250 10.9 s
+                     with the flag clear is the toggling sample
+                     0x800000, with a strobe in every cycle, counts
+                     as written before the toggle. With a second S1
+                     from 0x800008 the fill count is 2 after the
+                     toggle and 1 after the next, and an S2 at
+                     0x7FFFF1 gives multiplicity 0, as in span23.
+end23_on_shifted     end23_on with the timestamp written as 0x7FF447    16,783,251 11.1 s
+                     in place of 0x7FF448, so the S1 and the toggle
+                     come one strobe later after reset
+end23_before         end23_on with the last flagged sample at           16,783,250 11.1 s
+                     0x7FFFFE, so the first clear sample is 0x7FFFFF
+end23_before_shifted end23_before, one strobe later as in               16,783,251 10.9 s
+                     end23_on_shifted
+==================== ================================================== ========== =======
 
-The times are those of a run of all four cases on the RTL, two at a time, which took
-33 s with the build. ``--broken NAME`` runs them on a copy of the RTL with one fault put
+The times are those of a run of all eight cases on the RTL, two at a time, which took
+45 s with the build. ``--broken NAME`` runs them on a copy of the RTL with one fault put
 back. Each copy fails as below and passes the cases not listed.
 
 ================ ============================================= ========================================
 copy             change                                        failing cases
 ================ ============================================= ========================================
-no-ageing        the bit-23 toggle flag never rises            all four (``STATUS`` 0x400 against
+no-ageing        the bit-23 toggle flag never rises            all eight (``STATUS`` 0x400 against
                                                                0x131, multiplicity 2 against 1)
 no-age-flag      no stale flag by age                          stall_s5, multiplicity 1,020 against 0
 age-not-sticky   the age flag clears when the age wraps        stall_s5, multiplicity 1,020 against 0
 wrap-drift       drift taken without the modulo 2^24           wrap24 and ageing23
 ================ ============================================= ========================================
+
+With two lanes a ring write waits one cycle in the one-word buffer when the lanes have
+their turn on its bank. The shifted variants move the S1's ring write by one cycle
+against that turn, while the write pointer and the S1's place against the toggle stay
+the same. If the turn alternates in every enabled cycle, also between searches, the
+write therefore waits in exactly one case of each pair. The ports do not show which
+one, so which variant waited in the buffer is not known from the cases. A copy of the
+RTL built outside the repository, in which a held S1 is not aged by a toggle that
+passes while it waits, failed end23_before_shifted alone (``STATUS`` 0x2 against 0x1
+after the next toggle, multiplicity 1 against 0) and passed the other three end23
+cases.
 
 Not covered
 -----------
@@ -605,8 +634,6 @@ Not covered
   run checks the start and area of such a region for an S1 only.
 * An S1 region of over 2^23 samples, whose first sample comes before the toggle before
   last and which empties the ring when it is written, is in the model but in no case.
-  Nor is an S1 that waits in the ring's one-word buffer while a toggle passes, or one
-  whose region ends on the toggling sample.
 * An S1 that ends within four samples of a toggle of bit 23 is refused in the bench
   cases. The long cases allow it, because the fill count after the write and the toggle
   does not depend on which of the two the ring takes first.

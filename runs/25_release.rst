@@ -129,6 +129,16 @@ The setup figure of run 25 is ``u_regs.read_address[10]`` to
 ``u_regs.register_read_data[4]``; ``scan_out[1]`` has +0.935 ns. Picture:
 ``runs/25_routed.png`` (``python3 flow/picture.py`` on build A's ``final.odb``).
 
+After the run, four long cases of S1s that end on the toggling sample or one sample
+before it (end23_on, end23_before and a variant of each one strobe later) were added to
+``tb/long/``, the only change after ``779953a`` beside documents. On the RTL of this
+build::
+
+    long cases: 0 of 8 cases failed on rtl, 45 s in all
+
+and on the ``no-ageing`` broken copy all eight fail. ``make signoff`` of run 25 ran the
+first four only.
+
 Not run: the typical-corner view and a shift-mode timing model (neither is delivered);
 the kit's extra DRC rules in the release run, which ``signoff`` leaves out on a release
 of over 10,000 cells (``make signoff``'s own run, without ``--release``, ran them).

@@ -43,7 +43,8 @@ signoff`; its `runs/signoff.csv` holds run 20's figures. Record: `runs/20_releas
 
 Every figure is from run 25, the release 1.2 build of `15b7977`, unless its row names
 another run; records are in `runs/`. The commits after `15b7977` change only `runs/`,
-`doc/` and the README, which no stage reads.
+`doc/`, the README and the long cases (`tb/long/`), which no stage and no `signoff` check
+reads.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -60,7 +61,7 @@ another run; records are in `runs/`. The commits after `15b7977` change only `ru
 | repeatability | equal builds | two builds of the release stage inputs equal at all 19 stages from synthesis through `final.odb`, the GDS and the 11 hand-off views (a SPEF's `*DATE` line and the GDS header dates, times of writing, set aside; `runs/25_compare.txt`) | 25 |
 | gate-level bench | every run from random starts | 12 of 12 on the synthesized and on the final netlist (24 runs in `signoff`) | 25 |
 | mutants | 26 of 30 and 14 of 20 | default draw 29 of 30 and 19 of 20 (in `signoff`); `--seed 2` 30 of 30 and 18 of 20; `--seed 3` 26 of 30 and 18 of 20 (by hand, on the bench of `58dbe3b`) | 25 |
-| long cases | R3 across the 2^24 wrap, ageing at bit 23, S5 stall, an S1 across a toggle | 4 of 4 pass on the RTL | 25 |
+| long cases | R3 across the 2^24 wrap, ageing at bit 23, S5 stall, an S1 across a toggle, S1s that end on the toggling sample or one before it | 8 of 8 pass on the RTL (`make long-cases`); run 25's `make signoff` ran the first four, and the four cases at the toggling sample were added after it, on the same RTL | 25 |
 | static IR drop | 3% per rail | 0.180% VDD, 0.197% VSS at 170 feed points each | 25 |
 | power | at most 80.0 mW (goal of `signoff/ftrg.toml`) | 73.54 mW on the workload, typical corner (release 1.1: 73.51 mW, release 1.0: 88.93 mW) | 25 |
 | DRC, LVS, antenna | no marker, clean | no DRC marker (862 rules; density not checked); LVS clean, SRAMs as black boxes; 0 antenna nets | 25 |
@@ -136,7 +137,8 @@ Closed:
   synthesized and final netlists; coverage and the default, `--seed 2` and `--seed 3`
   mutant bars.
 - Long cases (`tb/long/`, `make long-cases`, in CI): the literal R3 case, ageing at a
-  toggle of timestamp bit 23, review case S5 and an S1 across a toggle pass on the RTL,
+  toggle of timestamp bit 23, review case S5, an S1 across a toggle and S1s that end on
+  the toggling sample or one sample before it pass on the RTL,
   and each fails on a broken copy of the RTL or on the release 1.1 RTL.
 - Own checks, each seen to fail on a bad input: the floorplan and scan target check
   (with the SRAM capture rule), the scan shift through every chain, the four-state reset
@@ -155,9 +157,9 @@ Open:
 - The S2 queue still ages an S2 by the cycle in which it is queued, not by its first
   sample; an S2 region across a toggle is judged by the stale rules on its timestamp.
 - Not covered by any case: an S1 region of over 2^23 samples (which empties the ring
-  when written), an S1 that waits in the ring's one-word buffer while a toggle passes, a
-  region that ends on the toggling sample, and a longer region starting on the sample
-  of a timestamp write (`doc/verification.rst`, Not covered).
+  when written) and a longer region starting on the sample of a timestamp write
+  (`doc/verification.rst`, Not covered). Which long case makes an S1 wait in the ring's
+  one-word buffer while a toggle passes is not visible at the ports.
 - The GDS and the SPEFs carry their time of writing (GDS header dates, `*DATE`), so a
   plain checksum differs between two builds of one commit; `flow/compare_builds.py`
   sets those bytes aside.
@@ -179,7 +181,7 @@ the flow's platform files in `$FLOW_HOME`.
 | `make gds`, `make views` | routing, fill and the GDS with the SRAMs merged; LEF, Liberty (slow and fast), netlist, SPEF and SDC |
 | `make signoff` | rebuilds from a clean build folder, then runs `signoff` in full and the own checks (floorplan and scan targets, scan shift, reset domains, four-state reset, long cases, views); 1 h 14 min in run 25; `SIGNOFF_RUN_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `signoff run signoff/ftrg.toml --release` | the release bars on the last build (run it after `make signoff`, with its own `--out` if the build's report is still needed) |
-| `make long-cases` | the four cases of 2^23 to 2^24 strobes on the RTL with Verilator (`tb/long/`) |
+| `make long-cases` | the eight cases of 2^23 to 2^24 strobes on the RTL with Verilator (`tb/long/`) |
 | `make check-views` | reads the hand-off views as the chip does and compares their port timing with the last sign-off run (`check-views-selftest` shows each item failing on a broken copy) |
 | `make report-sram-reads`, `make report-port-margins` | read-path slack and distance of each SRAM; worst port slack of each interface, mode and corner from the last sign-off run |
 | `make report-sram-pins` | each SRAM's clock arrival against the mean register clock and the worst slack of its input pins, at the slow, typical and fast corners |
