@@ -22,8 +22,8 @@ own check passing, and then **SIGNOFF PASS** from `signoff run signoff/ftrg.toml
 --release` on that build, from a fresh clone of `ebfa55b`, whose `record` check holds the
 build to those figures. A second build of the same stage inputs is equal to it at every
 stage through `final.odb`, the GDS and the hand-off views. To build it again, check out
-`v1.2` (or `ebfa55b`; the commits after it change only documents and run records) in a
-fresh clone and run `make signoff`; `runs/signoff.csv` holds the figures that it must
+`v1.2` (or `ebfa55b`; the commits after it change only documents, run records and the
+long cases) in a fresh clone and run `make signoff`; `runs/signoff.csv` holds the figures that it must
 give. Records: `runs/24_rtl_freeze.rst`, `runs/25_release.rst`; release notes:
 `doc/release_notes.rst`.
 
