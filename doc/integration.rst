@@ -91,15 +91,15 @@ APB accesses.
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and
 pass through a synchronizer on their own domain's clock, so you can drive them from
 any domain. Both act on that clock while it runs, in assertion as in release. A
-transfer can still complete at the first two clock edges after the pin falls, and the
-ports are idle from the third edge until the release. A reset asserted while its
+transfer can still complete at each of the first three clock edges after the pin falls,
+and the ports are idle after the third edge until the release. A reset asserted while its
 clock is stopped has no effect until the clock runs.
 
 =========== ============ ======================================================================
 reset       minimum      effect of this reset alone
 =========== ============ ======================================================================
-``rst_n``   100 ns       The whole core is cleared, configuration included, so ``run_enable`` is 0 afterwards and the core sends nothing until it is configured again. From the third ``clk`` edge after the fall until the release ``eb_valid`` is low and samples are ignored. Every APB access completes at once with ``pslverr`` high, no effect and ``prdata`` zero.
-``presetn`` 100 ns       The APB half is cleared. From the third ``pclk`` edge after the fall until the release ``pready``, ``pslverr`` and ``prdata`` are low. The core keeps running with its configuration.
+``rst_n``   100 ns       The whole core is cleared, configuration included, so ``run_enable`` is 0 afterwards and the core sends nothing until it is configured again. After the third ``clk`` edge after the fall until the release ``eb_valid`` is low and samples are ignored. Every APB access completes at once with ``pslverr`` high, no effect and ``prdata`` zero.
+``presetn`` 100 ns       The APB half is cleared. After the third ``pclk`` edge after the fall until the release ``pready``, ``pslverr`` and ``prdata`` are low. The core keeps running with its configuration.
 =========== ============ ======================================================================
 
 The 100 ns minimum (four ``pclk`` periods, 14 ``clk`` periods) holds with both clocks

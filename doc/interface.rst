@@ -105,8 +105,8 @@ writes.
 
 While the APB side sees the core in reset, an access completes after its one wait
 state with ``pslverr`` high, no effect and ``prdata`` zero. An access pending when
-``presetn`` falls can still complete at the first two ``pclk`` edges. From the third edge
-until the release the outputs are low, and an access phase that is still held when the
+``presetn`` falls can still complete at the first three ``pclk`` edges. After the third
+edge until the release the outputs are low, and an access phase that is still held when the
 reset ends is answered as a new access.
 
 Register map
@@ -188,7 +188,7 @@ APB access in the first cycles after the core    either completes with ``pslverr
 reset (until the APB side sees the release,      is performed; never half
 at most three ``pclk`` cycles)
 APB access during ``presetn``                    completes if it is still pending at the first
-                                                 two ``pclk`` edges after the fall, else is not
+                                                 three ``pclk`` edges after the fall, else is not
                                                  answered while ``pready`` stays low
 APB access phase held when ``presetn`` ends        answered as a new access
 core reset during a bridge transfer              the access completes with ``pslverr``; a write may

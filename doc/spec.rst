@@ -385,7 +385,7 @@ other's reset as a level through a two-flop synchronizer and acts on its own edg
 Core reset alone (``rst_n``)
     Clears the whole core: configuration (so ``run_enable`` is 0), timestamp,
     filters, open regions, ring, queue, search, output and counters. A record can
-    still be sent at the first two ``clk`` edges after ``rst_n`` falls. From the third
+    still be sent at the first three ``clk`` edges after ``rst_n`` falls. After the third
     edge until the release ``eb_valid`` is low and samples are ignored. The APB half
     sees the core reset
     level and completes every access, and any pending one, at once with ``pslverr``
@@ -394,8 +394,8 @@ Core reset alone (``rst_n``)
 
 APB reset alone (``presetn``)
     Clears the APB half: the request toggle, the pending access and the outputs.
-    An access pending when ``presetn`` falls can still complete at the first two
-    ``pclk`` edges. From the third edge until the release ``pready``, ``pslverr`` and
+    An access pending when ``presetn`` falls can still complete at the first three
+    ``pclk`` edges. After the third edge until the release ``pready``, ``pslverr`` and
     ``prdata`` are low. The core keeps
     running with its configuration. While the core sees the APB reset level it copies
     the synchronized request to the acknowledge without an access, so the cleared
