@@ -327,7 +327,8 @@ ci-reset:
 	tb/run_reset_xcheck.sh
 
 # Cases of over 2^23 strobes, outside the signoff bench: R3 across the wrap, bit-23 ageing, S5 stall,
-# an S1 across a toggle, S1s that end on the toggling sample or one before it
+# an S1 across a toggle, S1s that end on the toggling sample or one before it, an S2 that waits in the
+# queue across two toggles
 LONG_CASES_DIR ?= build/long_cases
 long-cases:
 	tb/long/run_long_cases.sh -o $(LONG_CASES_DIR)

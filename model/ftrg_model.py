@@ -314,6 +314,14 @@ class RingHistory:
         return (len(self.entries), self.fill)
 
 
+def stale_by_toggles(first, taken):
+    """Whether an S2 counts as queued before the previous toggle of bit 23. `first`
+    is the sample index of its first sample and `taken` the sample indices of the
+    toggling samples that the peak finders have seen by its dequeue. A toggling
+    sample equal to `first` lies before the S2."""
+    return sum(1 for toggle in taken if toggle > first) >= 2
+
+
 def search_ring(entries, start_state, end_written, limits, s2):
     """Valid S1s for one S2: the entries valid at the search start, less the rows
     that writes during the search replaced."""

@@ -743,7 +743,7 @@ def analyse_segment(case, segment):
                 count = index + 1
         return count
 
-    toggle_windows = [(low, high) for _, kind, low, high, _ in events if kind == 0]
+    toggle_windows = [(sample, low, high) for sample, kind, low, high, _ in events if kind == 0]
 
     # Queue and searches
     s2_counter = Counter()
@@ -821,19 +821,23 @@ def analyse_segment(case, segment):
                 continue
             raise GenerationError("%s: a timestamp write may land before or after the "
                                   "search of the S2 at ts 0x%06x ends" % (name, s2.ts))
-        toggles_inside = 0
-        for low, high in toggle_windows:
-            if high < item["arrive_lo"] or low > end_hi:
+        # Count the toggles from the S2's first sample, which sample order fixes exactly.
+        # Toggles taken during the search count too, because the second of them also
+        # ages the S2 past 2^23.
+        taken = []
+        for sample, low, high in toggle_windows:
+            if sample <= s2.first or low > end_hi:
                 continue
-            if low > item["arrive_hi"] and high < item["end_lo"]:
-                toggles_inside += 1
+            if high < item["end_lo"]:
+                taken.append(sample)
                 continue
-            raise GenerationError("%s: a bit-23 toggle may land before or after the S2 at "
-                                  "ts 0x%06x is queued or searched" % (name, s2.ts))
-        if toggles_inside == 1:
-            raise GenerationError("%s: the S2 at ts 0x%06x sees one bit-23 toggle, whose "
-                                  "ageing the specification leaves open" % (name, s2.ts))
-        stale = stale or toggles_inside >= 2
+            raise GenerationError("%s: a bit-23 toggle may land before or after the search "
+                                  "of the S2 at ts 0x%06x ends" % (name, s2.ts))
+        if len(taken) == 1:
+            raise GenerationError("%s: the S2 at ts 0x%06x has one bit-23 toggle after its "
+                                  "first sample, and the bench cases place no S2 across a "
+                                  "toggle" % (name, s2.ts))
+        stale = stale or m.stale_by_toggles(s2.first, taken)
         last = sum(1 for cycle in cycles if cycle <= end_hi)
         if last and not stale:
             age = (result["ts"][last - 1] - s2.ts) & m.TS_MASK
