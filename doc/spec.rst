@@ -181,23 +181,28 @@ count as written since the previous toggle, so no valid entry starts more than
 at a toggle, so it becomes the smaller of its value and that number. An S1 that
 counts as written before the previous toggle (a region of over 2^23 samples) is
 written, but the fill count drops to zero, because that toggle has aged out the S1
-and every older entry. An S2 queued in the cycle of a toggle counts as queued before
-it. The core reset and a timestamp write restart the count of S1s since the toggle.
+and every older entry. An S2 counts on the side of a toggle that its first sample is
+on in the same way, whenever it is queued. The core reset and a timestamp write
+restart the count of S1s since the toggle.
 ``drift_max`` is 23 bits wide, so it is below 2^23.
 
 An S2 is stale when its search result could be wrong because of its age:
 
-* it was queued before the previous toggle of bit 23, or
+* two or more toggling samples of bit 23 come after its first sample and reach the
+  peak finders by its dequeue, so that it counts as queued before the previous
+  toggle, or
 * ``(ts_now - ts_S2) mod 2^24 >= 2^23`` at any cycle between its dequeue and the end
   of its search, where ``ts_now`` is the timestamp at the peak finders, or
 * the timestamp was written after it was queued and before its search ended.
 
-An S2 queued before one toggle and searched after it is not stale by the first rule
-alone. A stale S2 still gives its record, with the ``stale`` flag set, multiplicity
-zero and the selected-S1 fields zero. Its ``ring_full``, ``overflow`` and
-``pileup_veto`` flags are set as for any other record. The age check runs in every cycle in a unit that the
-ready_q copies do not hold, so a long builder stall in mid-search cannot pair an S2
-with S1s that came 2^23 samples or more after it.
+An S2 whose first sample comes before one toggle and that is searched after it is not
+stale by the first rule alone. A stale S2 still gives its record, with the ``stale``
+flag set, multiplicity zero and the selected-S1 fields zero. Its ``ring_full``,
+``overflow`` and ``pileup_veto`` flags are set as for any other record. The age check
+runs in every cycle in a unit that the ready_q copies do not hold, so a long builder
+stall in mid-search cannot pair an S2 with S1s that came 2^23 samples or more after
+it, and an S2 that waits in the queue behind a stalled builder is stale by the first
+rule before its age can wrap.
 
 A timestamp write empties the ring (fill count zero), discards open regions, makes
 every queued S2 and the running search stale, and clears the previous S2 that the

@@ -5,6 +5,7 @@ module ftrg_s2_queue (
   input  logic        rst_n,
   input  logic        offer_valid,
   input  logic [63:0] offer_record,
+  input  logic [1:0]  offer_age,
   input  logic        pop_read,
   output logic        pop_grant,
   input  logic [23:0] timestamp,
@@ -38,6 +39,8 @@ module ftrg_s2_queue (
   logic [6:0]  stale_count;
   logic [6:0]  queued_since_tick;
   logic [6:0]  since_next;
+  logic        fresh_write;
+  logic        aged_write;
   logic [7:0]  older;
   logic [7:0]  older_after_pop;
   logic [6:0]  stale_at_tick;
@@ -109,12 +112,18 @@ module ftrg_s2_queue (
     end
   end
 
-  // Count stale entries at the head. An S2 queued in the cycle of a toggle
-  // counts as queued before it. At a toggle the entries queued before the
-  // previous one are the level less the recent ones. A write and a pop never
-  // meet in one cycle and a write adds to both counts, so only the pop is
-  // taken into account, and late, as a choice between two differences.
-  assign since_next = (queued_since_tick[6] || !write_now) ? queued_since_tick : queued_since_tick + 7'd1;
+  // Count stale entries at the head. An S2 counts on the side of a toggle that
+  // its first sample is on, and offer_age gives the toggles between that
+  // sample and the queue write. Regions never overlap, so the first samples
+  // rise along the queue and the stale entries stay at its head.
+  //
+  // At a toggle the entries queued before the previous one are the level less
+  // the recent ones. A write and a pop never meet in one cycle and a write
+  // adds to both counts, so only the pop is taken into account, and late, as a
+  // choice between two differences.
+  assign fresh_write = write_now && offer_age == 2'd0;
+  assign aged_write = write_now && (offer_age[1] || (offer_age[0] && age_tick));
+  assign since_next = (queued_since_tick[6] || !fresh_write) ? queued_since_tick : queued_since_tick + 7'd1;
   assign older = {1'b0, level} - {1'b0, queued_since_tick};
   assign older_after_pop = older - 8'd1;
 
@@ -126,11 +135,13 @@ module ftrg_s2_queue (
     end
   end
 
+  // An S2 written with its first sample before the previous toggle is stale at
+  // once, and so is every entry ahead of it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stale_count <= '0;
       queued_since_tick <= '0;
-    end else if (timestamp_write) begin
+    end else if (timestamp_write || aged_write) begin
       stale_count <= level_next;
       queued_since_tick <= '0;
     end else if (age_tick) begin

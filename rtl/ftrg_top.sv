@@ -89,6 +89,7 @@ module ftrg_top #(
   logic [1:0]   s1_age;
   logic         s2_valid;
   logic [63:0]  s2_offer;
+  logic [1:0]   s2_offer_age;
 
   // Ring and banks
   logic [3:0]       read_strobe;
@@ -243,13 +244,13 @@ module ftrg_top #(
     .sample       (sample),
     .timestamp    (timestamp),
     .renumbered_timestamp (renumbered_timestamp),
-    .age_tick     (1'b0),
+    .age_tick     (age_tick),
     .run_enable   (run_enable),
     .discard      (timestamp_write),
     .area_min     (s2_area_min),
     .record_valid (s2_valid),
     .record       (s2_offer),
-    .record_age   ()
+    .record_age   (s2_offer_age)
   );
 
   // S1 ring
@@ -291,6 +292,7 @@ module ftrg_top #(
     .rst_n           (core_rst_n),
     .offer_valid     (s2_valid),
     .offer_record    (s2_offer),
+    .offer_age       (s2_offer_age),
     .pop_read        (pop_read),
     .pop_grant       (pop_grant),
     .timestamp       (timestamp),
