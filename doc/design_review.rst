@@ -41,12 +41,13 @@ First round
      - An S1 at 0x000100 and an S2 2^24 + 5,000 samples later alias to a drift of 5,000.
      - serious
      - Fill count drops at every toggle of timestamp bit 23, with each S1 counted by its
-       first sample; ``drift_max`` below 2^23; queued S2s age the same way and give
-       stale records; writable timestamp.
+       first sample; ``drift_max`` below 2^23; queued S2s age the same way, each counted
+       by its first sample, and give stale records; writable timestamp.
      - ``wrap``: pairs across the wrap and stale S2s after a timestamp write; long cases
        ``wrap24`` (the literal case, multiplicity 0), ``ageing23`` (fill count at two
-       toggles of bit 23), ``stall_s5`` (an S2 made stale by its age) and ``span23`` (an
-       S1 across a toggle, run 25)
+       toggles of bit 23), ``stall_s5`` (an S2 made stale by its age), ``span23`` (an
+       S1 across a toggle) and ``queue23`` (an S2 across a toggle that waits in the
+       queue past the next one)
    * - R4
      - Stalling the whole search for each ring write gives 1,028 port cycles.
      - serious

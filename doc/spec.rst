@@ -549,7 +549,7 @@ close Metal2 and Metal4 over the macro apart from a 1 um strip at its pin edge.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f628575``. Any later change to ``rtl/`` needs a reason
+The RTL is frozen at commit ``793b218``. Any later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 Size

@@ -391,14 +391,14 @@ Mutants
 against mutants of the RTL, and ``--seed 2`` and ``--seed 3`` draw other sets. The bars
 are 85% of the 30 mutants drawn over all modules and 70% of the 20 in control logic.
 ``signoff`` judges the default draw, in ``make ci`` and in ``make signoff``. The ``--seed 2``
-and ``--seed 3`` draws are run by hand. On this bench and RTL all three meet the bars.
+and ``--seed 3`` draws are run by hand. On the bench and RTL of ``793b218`` all three meet the bars.
 
 ========= ========================== ========================== ==========
 draw      all modules                control logic              time
 ========= ========================== ========================== ==========
-default   29 of 30 (one set aside)   19 of 20                   168 s
-seed 2    30 of 30 (two set aside)   18 of 20                   167 s
-seed 3    26 of 30                   18 of 20                   247 s
+default   29 of 30 (one set aside)   19 of 20                   115 s
+seed 2    30 of 30 (two set aside)   18 of 20                   165 s
+seed 3    27 of 30                   18 of 20                   226 s
 ========= ========================== ========================== ==========
 
 The steps below were added for mutants that an earlier bench let through.
@@ -522,8 +522,10 @@ the situations where another reading would give a different record.
   written to the ring, or queued, before the write, also while its record is still on
   its way. Its S1 is emptied from the ring and its S2 is stale. The writes among strobes
   in the filter and wrap runs depend on it, and the RTL agrees.
-* An S2 queued before one bit-23 toggle and searched after it could be read as stale or
-  not. No case has such an S2.
+* An S2 with exactly one bit-23 toggle after its first sample by the end of its search
+  is stale only by its age, so the outcome can depend on the cycle of its dequeue. No
+  bench case has such an S2, and a long case allows one only where every dequeue
+  cycle within the model's bounds gives the same record.
 * ``ring_full`` of a stale record is set as for any other record, as the record table
   states. The long case stall_s5 depends on it, and the RTL agrees.
 * The pile-up veto of a search that is running when the timestamp is written is not
@@ -532,7 +534,7 @@ the situations where another reading would give a different record.
 Long cases
 ----------
 
-Eight cases need more than 2^23 strobes, so they run outside the ``signoff`` bench, whose
+Ten cases need more than 2^23 strobes, so they run outside the ``signoff`` bench, whose
 runs must end within 40 s together. You run them with ``make long-cases``, or with
 ``tb/long/run_long_cases.sh``, whose ``-o DIR`` moves the build from ``build/long_cases``.
 ``make ci`` runs that target, and ``make signoff`` runs it as one of its own checks.
@@ -577,22 +579,38 @@ end23_on_shifted     end23_on with the timestamp written as 0x7FF447    16,783,2
                      come one strobe later after reset
 end23_before         end23_on with the last flagged sample at           16,783,250 11.1 s
                      0x7FFFFE, so the first clear sample is 0x7FFFFF
-end23_before_shifted end23_before, one strobe later as in               16,783,251 10.9 s
+end23_before_shifted end23_before, one strobe later as in               16,783,251 11.2 s
                      end23_on_shifted
+queue23              an S2 region from 0x7FFFCF, 49 samples before the  16,785,186 8.7 s
+                     toggle at 0x800000, is queued after it while
+                     ``eb_ready`` is low from the start. The strobes
+                     run on to 2^24 + 18 samples after its first
+                     sample, past the next toggle, with an S1 2^24 - 20
+                     samples after it valid in the ring, and then
+                     ``eb_ready`` rises in a pause of 6,000 cycles. The
+                     S2 counts as queued before the first toggle, so
+                     its record is stale with multiplicity 0, as is the
+                     record of a one-sample S2 queued ahead of it.
+queue23_early        queue23 with the plateau and the late S1 100       16,785,186 8.8 s
+                     samples earlier, so that the S2 is also queued
+                     before the toggle: stale with multiplicity 0
 ==================== ================================================== ========== =======
 
-The times are those of a run of all eight cases on the RTL, two at a time, which took
-45 s with the build. ``--broken NAME`` runs them on a copy of the RTL with one fault put
-back. Each copy fails as below and passes the cases not listed.
+The times are those of a run of all ten cases on the RTL of ``793b218``, three at a
+time, which took 43 s with the build. ``--broken NAME`` runs them on a copy of the RTL with one fault put
+back. On the RTL of ``793b218`` each copy fails as below and passes the cases not listed.
 
 ================ ============================================= ========================================
 copy             change                                        failing cases
 ================ ============================================= ========================================
-no-ageing        the bit-23 toggle flag never rises            all eight (``STATUS`` 0x400 against
+no-ageing        the bit-23 toggle flag never rises            all ten (``STATUS`` 0x400 against
                                                                0x131, multiplicity 2 against 1)
 no-age-flag      no stale flag by age                          stall_s5, multiplicity 1,020 against 0
-age-not-sticky   the age flag clears when the age wraps        stall_s5, multiplicity 1,020 against 0
-wrap-drift       drift taken without the modulo 2^24           wrap24 and ageing23
+age-not-sticky   the age flag clears when the age wraps        stall_s5, multiplicity 1,020 against 0;
+                                                               queue23 and queue23_early, stale 0
+                                                               against 1 on two records
+queue-cycle      the queue counts an S2 by the cycle of its    queue23, multiplicity 1 against 0,
+                 queue write (offer age tied to zero)          ``drift`` 20, stale 0
 ================ ============================================= ========================================
 
 With two lanes a ring write waits one cycle in the one-word buffer when the lanes have
