@@ -597,8 +597,9 @@ queue23_early        queue23 with the plateau and the late S1 100       16,785,1
 ==================== ================================================== ========== =======
 
 The times are those of a run of all ten cases on the RTL of ``793b218``, three at a
-time, which took 43 s with the build. ``--broken NAME`` runs them on a copy of the RTL with one fault put
-back. On the RTL of ``793b218`` each copy fails as below and passes the cases not listed.
+time, which took 43 s with the build. ``--broken NAME`` runs them on a copy of the RTL
+with one fault put back. On the RTL of ``793b218`` each copy fails as below and passes
+the cases not listed.
 
 ================ ============================================= ========================================
 copy             change                                        failing cases
