@@ -347,11 +347,17 @@ is ``scan_en``.
 Clock tree
 ~~~~~~~~~~
 
-Each clock is built from an ``sg13g2_buf_16`` at its root. A leaf buffer is an
-``sg13g2_buf_4`` that drives at most eight clock pins within 60 um, because the kit's
-fanout limit of eight holds on clock nets as well. Release 1.0 used ``sg13g2_buf_16``
-leaves, which took about 14 mW of the workload's power in their own switching
-(``runs/21_power_breakdown.rst``).
+Each clock is built from an ``sg13g2_buf_16`` at its root. A clock port whose net reaches
+a load more than 200 um from the pin gets an ``sg13g2_buf_16`` next to the pin, and loads
+more than 400 um beyond that buffer get further ``sg13g2_buf_16`` repeaters toward them,
+400 um apart, so the chip's clock driver sees a short net and one buffer input. A leaf
+buffer is an ``sg13g2_buf_4`` that drives at most eight clock pins within 60 um, because
+the kit's fanout limit of eight holds on clock nets as well. Release 1.0 used
+``sg13g2_buf_16`` leaves, which took about 14 mW of the workload's power in their own
+switching (``runs/21_power_breakdown.rst``). On the routed database the fix stage gives
+a leaf net the drive-16 buffer as its driver where a register or clock gate on it sees
+more than 0.16 ns of slew at the slow corner, because a slow clock gate delays its whole
+subtree.
 
 The SRAM clock pins run ahead of the registers by plan. The tree builder balances every
 macro clock pin to the mean register arrival with a chain of delay buffers, and it takes

@@ -156,6 +156,27 @@ foreach pin [sta::all_registers -clock_pins] {
     }
   }
 }
+
+# Upsize the leaf buffers in front of slow clock gates
+# A clock gate's arrival sets that of its whole subtree. On run 27's layout the lane and search gates
+# hung on leaf nets of drive 4 with 0.51 to 0.60 ns of slow slew at their clock pins, and lane 0's
+# registers, which end scan chains, came 0.557 ns after the mean register clock against sign-off's
+# port skew limit of 0.5 ns. The driver of such a gate's net becomes the drive-16 buffer.
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ sg13g2_*lgcp_*"] {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  if {[get_property $pin slew_max] <= $fix_clock_slew} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [$driver instance]
+    set name [get_full_name $inst]
+    if {[lsearch {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [get_property $inst ref_name]] >= 0
+        && [lsearch $clock_drivers $name] < 0} {
+      lappend clock_drivers $name
+      dict set weak $name sg13g2_buf_16
+    }
+  }
+}
 puts "[llength $clock_leaves] register clock pins to buffer: [lmap pin $clock_leaves {get_full_name $pin}]"
 puts "[llength $clock_drivers] clock leaf buffers to upsize: $clock_drivers"
 
