@@ -32,4 +32,7 @@ run  stage reached                commit     WNS (ns)  TNS (ns)  hold (ns) overf
 23   release build, --release     d1c04a2    +0.180    0.000     +0.033    0        0     822,235 um2 cells, 52.1%; 73.51 mW; SIGNOFF PASS, also with --release; two builds equal through the views
 24   RTL freeze, full sign-off    f628575    +0.325    0.000     +0.036    0        0     824,569 um2 cells; 73.51 mW; SIGNOFF FAIL on clock slew (171.4 ps) and record; make signoff of 84ec0cb stopped after the fix stage
 25   release build, --release     15b7977    +0.325    0.000     +0.036    0        0     824,661 um2 cells, 52.2%; 73.54 mW; SIGNOFF PASS, 29 checks, figures recorded; SIGNOFF PASS with --release; two builds equal through the views
+26   RTL freeze, full sign-off    793b218    +0.174    0.000     +0.032    0        0     829,700 um2 cells; 73.59 mW; SIGNOFF PASS, 29 checks; check-views failed behind a 1.4 mm clk port net; run 26b from the clock-tree stage passed check-views
+27   make signoff, clean clone    f512432    +0.167    0.000     +0.032    0        0     826,677 um2 cells; 73.64 mW; SIGNOFF FAIL on port skew (0.557 ns, lane 0 gate); run 27b from the fix stage on 9912270 met it
+28   release build, --release     9912270    +0.312    0.000     +0.036    0        0     827,348 um2 cells, 52.3%; 73.65 mW; SIGNOFF PASS, 29 checks, figures recorded; SIGNOFF PASS with --release; two builds equal through the views
 ==== ============================ ========== ========= ========= ========= ======== ===== ============
