@@ -84,7 +84,9 @@ shift      40 ns        both clocks at 25 MHz with ``scan_en`` and ``test_mode``
 ========== ============ ==================================================
 
 ``clk`` and ``pclk`` are asynchronous to each other. Each enters one clock tree of the
-block. The clock uncertainty of the specification is 3% of the period for setup and
+block. Inside the block ``clk`` drives one ``sg13g2_buf_16`` 15 um from its pin and
+``pclk`` the root buffer of its tree about 150 um from its pin, so each pin carries a
+short net (18.0 fF and 39.3 fF in the slow view). The clock uncertainty of the specification is 3% of the period for setup and
 50 ps for hold on ``clk``, and 0.75 ns and 50 ps on ``pclk``. ``pclk`` may stop between
 APB accesses.
 
@@ -218,25 +220,25 @@ against its real load.
 The main view (library ``ftrg_top_CORNER``) gives the late clock to output delay. The
 early view (library ``ftrg_top_CORNER_early``) is a copy of it, except that its clock to
 output arcs carry the early delay of the launch path, clock tree included (0.903 to
-0.905 of the late delay in run 25). Each clock to output table is anchored at the
+0.905 of the late delay in run 28). Each clock to output table is anchored at the
 sign-off arrival at the SDC's 10 fF load, early values rounded down and late ones up.
 Where your timer, which drives an input into the lumped pin capacitance, would see an
-input arrive earlier than sign-off does through the routed net (at most 0.37 ps in run
-25), the
+input arrive earlier than sign-off does through the routed net (at most 0.47 ps in run
+28), the
 arc carries that difference, so the views are never optimistic.
 
 The clock tree paths give the mean clock latency from the pin to the block's
 registers, scaled by 0.95 (min) and 1.05 (max). The SRAMs are left out of the mean.
 Every port budget counts from that mean, so you balance the chip's clock to it. The
-values of release 1.2 (run 25; release 1.0 in parentheses):
+values of release 1.3 (run 28; release 1.2 in parentheses):
 
 ======== ======= ========================= =========================
 clock    corner  min_clock_tree_path       max_clock_tree_path
 ======== ======= ========================= =========================
-``clk``  slow    2.830 ns (2.667 ns)       3.127 ns (2.948 ns)
-``pclk`` slow    0.463 ns (0.400 ns)       0.511 ns (0.442 ns)
-``clk``  fast    1.267 ns (1.248 ns)       1.400 ns (1.380 ns)
-``pclk`` fast    0.195 ns (0.171 ns)       0.216 ns (0.189 ns)
+``clk``  slow    2.557 ns (2.830 ns)       2.827 ns (3.127 ns)
+``pclk`` slow    0.398 ns (0.463 ns)       0.440 ns (0.511 ns)
+``clk``  fast    1.168 ns (1.267 ns)       1.291 ns (1.400 ns)
+``pclk`` fast    0.170 ns (0.195 ns)       0.187 ns (0.216 ns)
 ======== ======= ========================= =========================
 
 Reading the models
@@ -299,14 +301,14 @@ they are not compared.
 
 The comparison allows 0 ps on the optimistic side, where a view would show more slack
 than sign-off, and 20 ps on the pessimistic side. Differences are taken to the 10 fs step
-in which the views give their delays. The worst differences in run 25 (model slack minus
+in which the views give their delays. The worst differences in run 28 (model slack minus
 sign-off slack, ``make check-views``):
 
 ============== ================ ================ ================ ================
 corner         input setup      input hold       output setup     output hold
 ============== ================ ================ ================ ================
-slow           -0.42 ps         -0.16 ps         -0.01 ps         -0.78 ps
-fast           -0.09 ps         -0.13 ps         -0.01 ps         -0.74 ps
+slow           -0.11 ps         -0.14 ps         -0.01 ps         -0.54 ps
+fast           -0.08 ps         -0.12 ps         -0.01 ps         -0.63 ps
 ============== ================ ================ ================ ================
 
 Release 1.0's views gave the outputs 5 to 14 ps later than sign-off on early and late
@@ -321,7 +323,7 @@ Estimates
 
 The SRAM timing comes from the kit's Liberty views of the six macros. The fast-corner
 SRAM views are characterized at -55 C against -40 C for the cells. Power is given at
-the typical corner only (73.54 mW on the workload in release 1.2, run 25, and 88.93 mW in
+the typical corner only (73.65 mW on the workload in release 1.3, run 28, and 88.93 mW in
 release 1.0) and is an estimate,
 because the SRAM power of that figure rests on the kit's typical view alone. LVS treats
 the SRAMs as black boxes.

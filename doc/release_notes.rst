@@ -1,15 +1,112 @@
 Filefish-TRG release notes
 ==========================
 
-Three releases of ``ftrg_top``, the S1/S2 pairing trigger core, hardened flat on IHP
+Four releases of ``ftrg_top``, the S1/S2 pairing trigger core, hardened flat on IHP
 SG13G2 at 140 MHz with six kit SRAMs inside the outline fixed at RTL freeze (die
-1,285.92 um by 2,057.47 um). Release 1.2 is the current one. How to place, feed and time
+1,285.92 um by 2,057.47 um). Release 1.3 is the current one. How to place, feed and time
 the block is given in the integration notes (``doc/integration.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 mends the S2 queue's ageing at a toggle of timestamp bit 23, with the
+constraints and every target of release 1.2. Two flow rules came with its layout: a root
+buffer at a clock pin whose net reaches far into the core, and a drive-16 leaf driver for
+a slow clock gate. Every figure below comes from run 28: one ``make signoff
+SIGNOFF_RUN_ARGS=--record`` from a fresh clone of ``9912270`` into an empty build folder,
+then ``signoff run signoff/ftrg.toml --release`` on that build from a fresh clone of
+``283c529`` (``runs/28_release.rst``). Runs 26 and 27 (``runs/26_rtl_freeze.rst``,
+``runs/27_port_skew.rst``) are the layouts that found the two flow rules.
+
+What changed
+~~~~~~~~~~~~
+
+================================================ ============================================
+change                                           what release 1.2 did
+================================================ ============================================
+An S2 counts on the side of a bit-23 toggle      An S2 counted in the cycle of its queue
+that its first sample is on. One whose first     write, so one whose region crossed a toggle
+sample lies before the previous toggle is        counted after it. Behind a builder stall of
+stale at once, with every entry ahead of it.     about 2^24 samples it could be searched as
+                                                 fresh and pair with an S1 that came after it.
+A clock port net with a load over 200 um from    The tree builder's long-wire repair, whose
+its pin gets an ``sg13g2_buf_16`` at the pin,    limit is 1,471 um, left the clk port net at
+and repeaters 400 um apart toward farther        1.4 mm in run 26.
+loads.
+The fix stage gives a clock gate whose clock     (The rule covered register clock pins only.)
+pin sees over 0.16 ns of slew at the slow
+corner the drive-16 buffer as its leaf driver.
+================================================ ============================================
+
+Users of release 1.2 see the first change only for an S2 whose region crosses a toggle
+of timestamp bit 23 and that waits in the queue past the next toggle. The ports,
+registers and timing budgets are unchanged. The ``clk`` pin now drives one buffer next
+to it. The testbench has two new long cases, queue23 and queue23_early, and a broken
+copy, queue-cycle. The documents now count the edges at which a transfer can still
+complete after a reset pin falls as three.
+
+Results
+~~~~~~~
+
+=================================== ========================= =========================
+figure                              release 1.2 (run 25)      release 1.3 (run 28)
+=================================== ========================= =========================
+sign-off                            SIGNOFF PASS, 29 checks   SIGNOFF PASS, 29 checks
+                                    and the figures recorded; and the figures recorded;
+                                    SIGNOFF PASS, 30 checks,  SIGNOFF PASS, 30 checks,
+                                    with ``--release``        with ``--release``
+first synthesis                     34,956 cells              34,973 cells
+power on the workload, typical      73.54 mW                  73.65 mW (goal 80.0)
+clock network (tree and gates)      23.34 mW                  23.81 mW
+cell area, utilization              824,661 um2, 52.2%        827,348 um2, 52.3%
+wire length                         3,331,994 um              3,315,185 um
+setup, func, slow                   +0.325 ns                 +0.312 ns
+setup, typical and fast             +1.421 ns, +1.734 ns      +1.456 ns, +1.745 ns
+hold, slow, typical, fast           +0.147, +0.101, +0.036 ns +0.182, +0.095, +0.036 ns
+recovery, func, slow                +0.906 ns                 +0.615 ns
+clock slew                          96.9 ps                   96.4 ps (limit 150)
+``clk`` pin capacitance, slow view  29.2 fF                   18.0 fF
+static IR drop, VDD and VSS         0.180%, 0.197%            0.179%, 0.211%
+DRC, LVS, antenna                   0 markers, clean, 0 nets  0 markers, clean, 0 nets
+throughput, full-ring search        1.0 set per strobe at     the same
+                                    100.05 MS/s; 512 cycles
+                                    with 2 lanes
+mutant draws: default, seed 2,      29, 30 and 26 of 30       29, 30 and 27 of 30
+seed 3 (all modules)
+=================================== ========================= =========================
+
+The own checks all pass: floorplan and scan targets with the SRAM capture rule, scan
+shift through the 8 chains, reset domains, four-state reset, the ten long cases and the
+view checks (44 items, every port slack through the views within -0.63 ps and 0 ps of
+sign-off). A second build of the same stage inputs is equal to the release build at all
+19 stages through the hand-off views (``runs/28_compare.txt``).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Utilization is 52.3%, near the bottom of the 52 to 54% band.
+- The SRAMs lead the mean register clock by 0.42 to 0.75 ns at the slow corner rather
+  than the planned 0.9 ns.
+- The lane, search and reduction clock gates open on the ``ready_q`` stall enables.
+- Power is given at the typical corner only, and is an estimate: the SRAM power rests on
+  the kit's typical view alone, and the activity comes from a run without cell delays.
+- LVS treats the SRAMs as black boxes. DRC density was not checked, and the kit's extra
+  rules are not run by ``signoff`` on a release of over 10,000 cells.
+- No typical-corner view and no shift-mode timing model are delivered.
+
+Not met or not run
+~~~~~~~~~~~~~~~~~~
+
+- No case drives an S1 region of over 2^23 samples or a longer region that starts on
+  the sample of a timestamp write.
+- Next savings, not taken: a search-active enable on the lane, search and reduction
+  clock gates (up to about 14 mW) and a gate for the configuration registers of
+  ``u_regs`` (about 4 mW).
 
 Release 1.2
 -----------
 
-Release 1.2 mends three defects of the release 1.1 RTL, with the constraints and every
+Release 1.2 (commit ``8d3e942``) mends three defects of the release 1.1 RTL, with the constraints and every
 target of release 1.1. Every figure below comes from run 25: one ``make signoff
 SIGNOFF_RUN_ARGS=--record`` from a fresh clone of ``15b7977`` into an empty build folder,
 then ``signoff run signoff/ftrg.toml --release`` on that build from a fresh clone of
